@@ -26,13 +26,29 @@ write_spef %s_fast.spef
 } $odb $::cut_resistance $::platform_dir/IHP_rcx_patterns.rules $stem $stem]
     close $script
     exec openroad -exit -no_init -threads [ord::thread_count] -log $stem.log $stem.tcl >@ stdout 2>@ stderr
-    foreach corner {slow fast} {
-        read_spef -corner $corner ${stem}_$corner.spef
+    set log [open $stem.log]
+    set unordered [regexp -all -inline -line {cannot order (\S+)$} [read $log]]
+    close $log
+    set unordered [lsort -unique [lmap {match name} $unordered {set name}]]
+    if {[llength $unordered] == 0} {
+        foreach corner {slow fast} {
+            read_spef -corner $corner ${stem}_$corner.spef
+        }
     }
+    return $unordered
 }
 
 proc slack {corner side} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+proc timing_clean {} {
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            if {[slack $corner $side] < 0} { return 0 }
+        }
+    }
+    return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
 proc report_timing_summary {label} {
@@ -50,7 +66,9 @@ proc report_timing_summary {label} {
 # timing as signed off
 # The constraints take the mean clock arrival from the parasitics, so these are read first, and
 # again after the loads that the constraints set.
-extract_corners build/ogee_dfa/9_route.odb build/ogee_dfa/10_eco_before
+if {[llength [extract_corners build/ogee_dfa/9_route.odb build/ogee_dfa/10_eco_before]] > 0} {
+    error "eco: the extractor cannot order wires of the routed database"
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -59,8 +77,9 @@ foreach corner {slow fast} {
 }
 report_timing_summary before
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
+report_check_types -max_slew -max_capacitance -violators
 
-# cells and pins before the repair
+# cells and pins
 proc cell_state {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
@@ -84,151 +103,221 @@ proc clock_fanouts {block} {
     return $fanouts
 }
 
-set block [ord::get_db_block]
-remove_fillers
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
-set clock_fanouts_before [clock_fanouts $block]
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
+proc wire_geometry {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $opcode \
+            $odb::dbWireDecoder_PATH - \
+            $odb::dbWireDecoder_JUNCTION - \
+            $odb::dbWireDecoder_SHORT { lappend ops [list path [[$decoder getLayer] getName]] } \
+            $odb::dbWireDecoder_POINT - \
+            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend ops [list via [[$decoder getTechVia] getName]] } \
+            $odb::dbWireDecoder_VIA { lappend ops [list via [[$decoder getVia] getName]] } \
+            $odb::dbWireDecoder_RECT { lappend ops [list rect {*}[$decoder getRect]] }
+    }
+    return $ops
 }
 
-# repair
-# Unchanged nets keep their extracted parasitics. Nets that the repair makes get no wire estimate
-# here (EST-0027), so the margins cover them until the extraction after the route. Scan shift and
-# capture are repaired as well, with their case analysis lifted.
+set block [ord::get_db_block]
+set clock_fanouts_before [clock_fanouts $block]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
-# legalize new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of changed nets
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-        incr changed_cells
+# repair rounds
+# Each round repairs on the parasitics of the last extraction, routes the changed nets and
+# extracts again. Nets that a round makes get no wire estimate (EST-0027), so the margins cover
+# them until the next extraction. Scan shift and capture are repaired as well, with their case
+# analysis lifted.
+set round 0
+set clean [timing_clean]
+while {!$clean && $round < 3} {
+    incr round
+    remove_fillers
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [cell_state $inst]
     }
-}
-set touched 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-        set cell [[$iterm getInst] getName]
-        if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [cell_state [$iterm getInst]]} {
-            set moved 1
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+
+    # repair
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+
+    # legalize new and resized cells only
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # wires of changed nets
+    set changed_cells 0
+    set changed_names {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+            incr changed_cells
+            lappend changed_names $name
         }
     }
-    if {!$moved} continue
-    incr touched
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set changed_names [lsort $changed_names]
+    set touched {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {[lsearch -sorted $changed_names [[$iterm getInst] getName]] >= 0} {
+                set moved 1
+            }
+        }
+        if {!$moved} continue
+        lappend touched $name
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-}
-puts "eco: $changed_cells new, resized or moved cells, $touched nets to route again"
+    puts "eco: round $round, $changed_cells new, resized or moved cells, [llength $touched] nets to route again"
 
-file delete -force build/ogee_dfa/10_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file build/ogee_dfa/10_eco_congestion.rpt
+    file delete -force build/ogee_dfa/10_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file build/ogee_dfa/10_eco_congestion.rpt
 
-# fill
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-
-# clock rules lifted for the route
-# Read back from the database, the clock nets' non-default spacing is applied between their pin
-# vias and their own cells' pins, and the router cannot clear those markers (some 2,800 on Metal1
-# here). The rules are lifted while routing and put back afterwards. The repair leaves clock nets
-# alone, so their wires keep the width and spacing they were routed with.
-# The trunk keeps its rule, since it has no cell pin crowded by its own vias and its wires must
-# stay at twice the minimum width.
-set clock_rules {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} continue
-    if {[$net getName] eq "core_clk" || [string match clock_trunk_* [$net getName]]} continue
-    lappend clock_rules $net $rule
-    $net setNonDefaultRule NULL
-}
-
-# detailed route
-file delete -force build/ogee_dfa/10_eco_drc.rpt
-detailed_route -output_drc build/ogee_dfa/10_eco_drc.rpt -verbose 1
-
-# antennas on the detailed routes
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    # fill
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc build/ogee_dfa/10_eco_drc.rpt -verbose 1
-    incr round
-}
-check_antennas -report_file build/ogee_dfa/10_eco_antenna.rpt
-foreach {net rule} $clock_rules {
-    $net setNonDefaultRule $rule
-}
 
-set violations 0
-if {[file exists build/ogee_dfa/10_eco_drc.rpt]} {
-    set report [open build/ogee_dfa/10_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-}
-puts "eco: $violations detailed route violations"
-
-# clock fanout
-# The kit's fanout limit of 8 binds clock nets too. The repair must not load a clock net beyond it,
-# and any net that the tree left above it is listed.
-set clock_fanouts_after [clock_fanouts $block]
-set clock_overloads {}
-set tree_overloads {}
-dict for {name fanout} $clock_fanouts_after {
-    if {$fanout <= 8} continue
-    if {[dict exists $clock_fanouts_before $name] && $fanout <= [dict get $clock_fanouts_before $name]} {
-        lappend tree_overloads "$name ($fanout)"
-    } else {
-        lappend clock_overloads "$name ($fanout)"
+    # clock rules lifted for the route
+    # Read back from the database, the clock nets' non-default spacing is applied between their
+    # pin vias and their own cells' pins, and the router cannot clear those markers (some 2,800
+    # on Metal1 here). The rules are lifted while routing and put back afterwards. The repair
+    # leaves clock nets alone, so their wires keep the width and spacing they were routed with.
+    # The trunk keeps its rule, since it has no cell pin crowded by its own vias and its wires
+    # must stay at twice the minimum width.
+    set clock_rules {}
+    set held {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        if {[$net getName] eq "core_clk" || [string match clock_trunk_* [$net getName]]} {
+            if {[$net getWire] ne "NULL" && [$net getName] ni $touched} {
+                set saved [odb::dbWire_create $block]
+                $saved append [$net getWire]
+                dict set held [$net getName] $saved
+            }
+            continue
+        }
+        lappend clock_rules $net $rule
+        $net setNonDefaultRule NULL
     }
-}
-puts "eco: [dict size $clock_fanouts_after] clock nets, [llength $clock_overloads] loaded above a fanout of 8 by the repair"
-if {[llength $tree_overloads] > 0} {
-    puts "eco: [llength $tree_overloads] clock nets above a fanout of 8 from the tree, such as [join [lrange $tree_overloads 0 4] {, }]"
-}
-if {[dict size $clock_fanouts_after] == 0 || [llength $clock_overloads] > 0} {
-    error "eco: clock fanout check failed: [join $clock_overloads {, }]"
+
+    # detailed route
+    file delete -force build/ogee_dfa/10_eco_drc.rpt
+    detailed_route -output_drc build/ogee_dfa/10_eco_drc.rpt -verbose 1
+
+    # antennas on the detailed routes
+    set antenna_round 0
+    while {[check_antennas] > 0 && $antenna_round < 3} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc build/ogee_dfa/10_eco_drc.rpt -verbose 1
+        incr antenna_round
+    }
+    check_antennas -report_file build/ogee_dfa/10_eco_antenna.rpt
+    foreach {net rule} $clock_rules {
+        $net setNonDefaultRule $rule
+    }
+
+    set violations 0
+    if {[file exists build/ogee_dfa/10_eco_drc.rpt]} {
+        set report [open build/ogee_dfa/10_eco_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type:} [read $report]]
+        close $report
+    }
+    puts "eco: round $round, $violations detailed route violations"
+
+    # clock fanout
+    # The kit's fanout limit of 8 binds clock nets too. The repair must not load a clock net
+    # beyond it, and any net that the tree left above it is listed.
+    set clock_fanouts_after [clock_fanouts $block]
+    set clock_overloads {}
+    set tree_overloads {}
+    dict for {name fanout} $clock_fanouts_after {
+        if {$fanout <= 8} continue
+        if {[dict exists $clock_fanouts_before $name] && $fanout <= [dict get $clock_fanouts_before $name]} {
+            lappend tree_overloads "$name ($fanout)"
+        } else {
+            lappend clock_overloads "$name ($fanout)"
+        }
+    }
+    puts "eco: [dict size $clock_fanouts_after] clock nets, [llength $clock_overloads] loaded above a fanout of 8 by the repair"
+    if {[llength $tree_overloads] > 0} {
+        puts "eco: [llength $tree_overloads] clock nets above a fanout of 8 from the tree, such as [join [lrange $tree_overloads 0 4] {, }]"
+    }
+    if {[dict size $clock_fanouts_after] == 0 || [llength $clock_overloads] > 0} {
+        error "eco: clock fanout check failed: [join $clock_overloads {, }]"
+    }
+
+    write_db build/ogee_dfa/10_eco.odb
+
+    # held wires put back
+    # The router reroutes the trunk nets although the repair leaves them alone, and it has
+    # written core_clk without its Metal2 segment from the port, so that the extractor cannot
+    # order the net (ODB-0395). A held net that the extractor cannot order gets its wire from
+    # before the route back, and the extraction runs again.
+    set unordered [extract_corners build/ogee_dfa/10_eco.odb build/ogee_dfa/10_eco_after]
+    if {[llength $unordered] > 0} {
+        foreach name $unordered {
+            if {![dict exists $held $name]} {
+                error "eco: the extractor cannot order $name, which is not a held net"
+            }
+            set net [$block findNet $name]
+            set changed [expr {[wire_geometry [$net getWire]] ne [wire_geometry [dict get $held $name]]}]
+            odb::dbWire_destroy [$net getWire]
+            [odb::dbWire_create $net] append [dict get $held $name]
+            puts "eco: round $round, $name wire from before the route put back (changed by the route: $changed)"
+        }
+        write_db build/ogee_dfa/10_eco.odb
+        set unordered [extract_corners build/ogee_dfa/10_eco.odb build/ogee_dfa/10_eco_after]
+        if {[llength $unordered] > 0} {
+            error "eco: the extractor cannot order [join $unordered {, }]"
+        }
+    }
+    dict for {name saved} $held {
+        odb::dbWire_destroy $saved
+    }
+
+    # timing after the round
+    report_timing_summary "round $round"
+    set clean [timing_clean]
 }
 
-write_db build/ogee_dfa/10_eco.odb
-
-# timing after the repair
-extract_corners build/ogee_dfa/10_eco.odb build/ogee_dfa/10_eco_after
+# final timing
+if {$round == 0} {
+    write_db build/ogee_dfa/10_eco.odb
+}
 report_timing_summary after
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
+report_check_types -max_slew -max_capacitance -violators
 report_design_area

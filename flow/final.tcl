@@ -1,5 +1,5 @@
 source flow/liberty.tcl
-read_db build/ogee_dfa/9_route.odb
+read_db build/ogee_dfa/10_eco.odb
 
 # supplies of every cell
 global_connect

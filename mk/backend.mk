@@ -42,9 +42,8 @@ $(BUILD)/8_grt.odb $(BUILD)/9_route.odb &: $(BUILD)/7_cts.odb $(BUILD)/route.sum
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.sum
 	$(OPENROAD) -log $(BUILD)/10_eco.log flow/eco.tcl
 
-# The ECO stage is run by hand until its parasitics read back (core_clk loses its connection
-# entries after its reroute); the final database is taken from the detailed route.
-$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/9_route.odb $(BUILD)/final.sum
+# The ECO stage repairs the routed database on extracted parasitics and gives the final one.
+$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/10_eco.odb $(BUILD)/final.sum
 	$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl
 
 # hand-off views, one corner per session
