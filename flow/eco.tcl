@@ -121,6 +121,46 @@ proc wire_geometry {wire} {
     return $ops
 }
 
+# electrical misses that repair_design leaves
+# On the routed database repair_design keeps some long nets over their slew or capacitance limit
+# (an o21ai_1 driving a load 310 um away, an SRAM data output) however many rounds it runs. Each
+# such net gets a buffer at its driver, which then drives the net's loads.
+proc buffer_electrical_violators {round} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::redirectStringEnd]
+    set nets {}
+    foreach {match name} [regexp -all -inline -line {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco: no pin named $name"
+        }
+        set net [get_nets -of_objects $pin]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK"} continue
+        if {[lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+    }
+    set count 0
+    foreach net $nets {
+        set driver {}
+        foreach pin [get_pins -of_objects $net] {
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            }
+        }
+        if {$driver eq {}} continue
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_${round}_electrical_$count
+        puts "eco: round $round, buffer at [get_full_name $driver] for [get_full_name $net]"
+        incr count
+    }
+}
+
 set block [ord::get_db_block]
 set clock_fanouts_before [clock_fanouts $block]
 source $platform_dir/setRC.tcl
@@ -150,6 +190,7 @@ while {!$clean && $round < 3} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
+    buffer_electrical_violators $round
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.05
     set_case_analysis 0 [get_ports scan_en]
@@ -279,33 +320,25 @@ while {!$clean && $round < 3} {
         error "eco: clock fanout check failed: [join $clock_overloads {, }]"
     }
 
-    write_db build/ogee_dfa/10_eco.odb
-
     # held wires put back
-    # The router reroutes the trunk nets although the repair leaves them alone, and it has
-    # written core_clk without its Metal2 segment from the port, so that the extractor cannot
-    # order the net (ODB-0395). A held net that the extractor cannot order gets its wire from
-    # before the route back, and the extraction runs again.
-    set unordered [extract_corners build/ogee_dfa/10_eco.odb build/ogee_dfa/10_eco_after]
-    if {[llength $unordered] > 0} {
-        foreach name $unordered {
-            if {![dict exists $held $name]} {
-                error "eco: the extractor cannot order $name, which is not a held net"
-            }
-            set net [$block findNet $name]
-            set changed [expr {[wire_geometry [$net getWire]] ne [wire_geometry [dict get $held $name]]}]
-            odb::dbWire_destroy [$net getWire]
-            [odb::dbWire_create $net] append [dict get $held $name]
-            puts "eco: round $round, $name wire from before the route put back (changed by the route: $changed)"
-        }
-        write_db build/ogee_dfa/10_eco.odb
-        set unordered [extract_corners build/ogee_dfa/10_eco.odb build/ogee_dfa/10_eco_after]
-        if {[llength $unordered] > 0} {
-            error "eco: the extractor cannot order [join $unordered {, }]"
+    # The router reroutes the held nets although the repair leaves them alone, and writes them
+    # with segments missing: core_clk without its Metal2 segment from the port, which the
+    # extractor cannot order (ODB-0395), and the first two trunk nets open at their buffers'
+    # inputs. Every held net gets its wire from before the route back.
+    dict for {name saved} $held {
+        set net [$block findNet $name]
+        set changed [expr {[wire_geometry [$net getWire]] ne [wire_geometry $saved]}]
+        odb::dbWire_destroy [$net getWire]
+        [odb::dbWire_create $net] append $saved
+        odb::dbWire_destroy $saved
+        if {$changed} {
+            puts "eco: round $round, $name wire from before the route put back"
         }
     }
-    dict for {name saved} $held {
-        odb::dbWire_destroy $saved
+    write_db build/ogee_dfa/10_eco.odb
+    set unordered [extract_corners build/ogee_dfa/10_eco.odb build/ogee_dfa/10_eco_after]
+    if {[llength $unordered] > 0} {
+        error "eco: the extractor cannot order [join $unordered {, }]"
     }
 
     # timing after the round

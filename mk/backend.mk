@@ -53,9 +53,10 @@ $(VIEWS)/ogee_dfa_fast.lib: $(BUILD)/final.odb $(BUILD)/views.sum
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/views.tcl
 
 # sign-off
-# Every check runs, and the target fails if the command or any own check failed.
+# Every check runs, and the target fails if the command or any own check failed. SIGNOFF_ARGS
+# passes options such as --record to the command.
 signoff: $(BUILD)/final.gds $(VIEW_FILES)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
