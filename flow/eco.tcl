@@ -116,7 +116,7 @@ proc wire_geometry {wire} {
             $odb::dbWireDecoder_POINT_EXT { lappend ops [list point {*}[$decoder getPoint]] } \
             $odb::dbWireDecoder_TECH_VIA { lappend ops [list via [[$decoder getTechVia] getName]] } \
             $odb::dbWireDecoder_VIA { lappend ops [list via [[$decoder getVia] getName]] } \
-            $odb::dbWireDecoder_RECT { lappend ops [list rect {*}[$decoder getRect]] }
+            $odb::dbWireDecoder_RECT { lappend ops rect }
     }
     return $ops
 }
