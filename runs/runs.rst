@@ -99,3 +99,13 @@ area with macros, and utilization is over the core.
      - 0 KLayout markers, LVS clean, 0 router markers
      - 1,018,160 cells, 52.8%
      - Second route and second sign-off run
+   * - clean checkout, ECO in three rounds
+     - b599ea4
+     - sign-off (``make signoff``)
+     - +0.049 (func and capture, slow, extracted)
+     - 0
+     - +0.050 fast, +0.129 slow
+     - 0
+     - 0 KLayout markers; 2 trunk nets open (routing, LVS), 3 Metal3 min-area stubs
+     - 1,018,847, 52.8%
+     - ECO stage and sign-off from a clean checkout

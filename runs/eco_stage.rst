@@ -1,0 +1,106 @@
+ECO stage and sign-off from a clean checkout
+============================================
+
+The ECO stage (``flow/eco.tcl``) repairs the routed database on parasitics extracted at the sign-off
+corners, routes the changed nets and extracts again. This record covers its repair of the second
+route's misses, the fault in the router's output that kept it out of the flow, and the two runs of
+``make signoff`` from a clean checkout that followed.
+
+Router output on held clock nets
+--------------------------------
+
+The first ECO rounds on the second route gave timing that could not be read back:
+
+.. code-block:: text
+
+   [WARNING ODB-0395] cannot order core_clk
+   [WARNING RCX-0114] Net 23547 core_clk does not start from an iterm or a bterm.
+   [ERROR STA-1670] build/ogee_dfa/10_eco_after_slow.spef line 1257035, syntax error
+
+The wire of ``core_clk`` was decoded before and after the ECO route. Before, it runs on Metal2 from the
+port at (23.52, 0.84) um to (23.52, 7.56) um and then on Metal3. After, the Metal2 path holds only its
+first point, so the port no longer reaches the rest of the net. No other net has a wire within 1 um of
+that segment. The net keeps its non-default rule through the route, as do the trunk nets
+``clock_trunk_*``, and the repair does not touch any of them. The stage now saves the wire of each such
+held net before the detailed route and puts it back afterwards, and it stops if the extractor cannot
+order any net.
+
+With only ``core_clk`` put back, the first clean-checkout run below found ``clock_trunk_0`` and
+``clock_trunk_1`` open at their buffers' inputs. The stage has since put back every held net, not only
+those that the extractor cannot order.
+
+Electrical misses left by repair_design
+---------------------------------------
+
+Three rounds of ``repair_design`` on extracted parasitics left the same 3 slew and 1 capacitance
+misses: ``_36824_/Y`` (an ``sg13g2_o21ai_1`` driving a load 310 um away, 2.575 ns against 2.507) and
+``gen_bank[2].u_bank.u_sram/A_DOUT[27]`` (70.3 fF against 64). The stage now reads the violators after
+``repair_design`` and puts an ``sg13g2_buf_4`` at the driver of each net over its limit.
+
+Clean-checkout run at b599ea4
+-----------------------------
+
+``make signoff THREADS=6`` in a fresh clone rebuilt synthesis to GDS (ECO in three rounds), ran the whole
+``signoff`` run and the project's own checks, and failed as below. Its design figures equal those of
+the same stages in the development build.
+
+.. list-table:: ECO rounds, flow's own extraction
+   :header-rows: 1
+
+   * - Round
+     - Cells changed
+     - Nets routed again
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Slew / capacitance misses
+   * - before
+     - n/a
+     - n/a
+     - -0.503
+     - +0.024
+     - 3 / 6
+   * - 1
+     - 51
+     - 110
+     - +0.049
+     - +0.047
+     - 3 / 1
+   * - 2
+     - 6
+     - 13
+     - +0.025
+     - +0.050
+     - 3 / 1
+   * - 3
+     - 1
+     - 4
+     - +0.049
+     - +0.050
+     - 3 / 1
+
+.. list-table:: Sign-off findings, b599ea4
+   :header-rows: 1
+
+   * - Check
+     - Tool's line
+     - Cause and fix
+   * - routing, lvs, parasitics
+     - ``opens: 2 of 51785 signal nets open: clock_trunk_0 (clock_trunk_buffer_1/A on Metal1 at
+       144.770 716.105 um does not reach clock_trunk_buffer_0/X), clock_trunk_1 ...``; three Metal3
+       ``Min_Area`` stubs on the same nets
+     - the router's output on held nets; every held net's wire is put back
+   * - electrical
+     - ``slew/func/slow_1p08V_125C: 3 pins over; worst _36851_/B 2.575 ns (at most 2.507)``,
+       ``capacitance/func/slow_1p08V_125C: 1 pins over; worst gen_bank[2].u_bank.u_sram/A_DOUT[27]
+       70.29 fF (at most 64)``
+     - a buffer at each such net's driver
+   * - slack
+     - ``nothing fails under the pending row ogee_dfa:slack:setup/func/slow_1p08V_125C: remove the
+       row``
+     - setup is met (+0.049 ns at slow); the rows are removed
+
+Every other check passed, DRC among them. The own checks passed: four-state, scan shift (9,211 flops on
+chains), clock tree (insertion 2.219 ns, skew 0.482 ns, trunk 2.0x), electromigration 27.8% of the DC
+limit, SRAM input cones. The clock tree check passed although two trunk nets were open: it measures the
+trunk's width and the sinks' latency, and does not trace the trunk's continuity. That is a weakness of
+the check; ``routing``, ``lvs`` and ``parasitics`` in the sign-off run catch such an open.
