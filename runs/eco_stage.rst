@@ -104,3 +104,72 @@ chains), clock tree (insertion 2.219 ns, skew 0.482 ns, trunk 2.0x), electromigr
 limit, SRAM input cones. The clock tree check passed although two trunk nets were open: it measures the
 trunk's width and the sinks' latency, and does not trace the trunk's continuity. That is a weakness of
 the check; ``routing``, ``lvs`` and ``parasitics`` in the sign-off run catch such an open.
+
+Sign-off run at f313aed
+-----------------------
+
+The same checkout, pulled to f313aed, rebuilt from the ECO stage on (its inputs had changed) with
+``make signoff THREADS=6 SIGNOFF_ARGS="--record -j 9" OWN_CHECKS=``; the own checks ran beside it
+with ``make fourstate scan-shift clock-tree sram-reset-cone THREADS=4``, and ``make em`` after it. The
+ECO stage needed two rounds and put back the wires of ``core_clk`` and the four trunk nets in each.
+
+.. list-table:: ECO rounds, flow's own extraction
+   :header-rows: 1
+
+   * - Round
+     - Buffers at drivers
+     - Cells changed
+     - Nets routed again
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Slew / capacitance misses
+   * - before
+     - n/a
+     - n/a
+     - n/a
+     - -0.503
+     - +0.024
+     - 3 / 6
+   * - 1
+     - 7
+     - 58
+     - 119
+     - +0.050
+     - +0.047
+     - 1 / 0
+   * - 2
+     - 1
+     - 7
+     - 15
+     - +0.026
+     - +0.050
+     - 0 / 0
+
+The ``signoff`` run ended ``SIGNOFF PASS ogee_dfa: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record``, and wrote ``runs/signoff.csv``. Every own check passed.
+
+.. list-table:: Main figures, f313aed
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow, ``func`` / ``capture`` / ``shift``
+     - +0.026 / +0.026 / +25.95 ns
+   * - hold slack, fast / slow, worst mode
+     - +0.050 / +0.127 ns
+   * - electrical
+     - 28 of 28 items pass
+   * - clock insertion and skew over all 9,131 ``core_clk`` sinks, slow (own check)
+     - 2.362 ns, 0.481 ns
+   * - clock slew at typical
+     - 145.8 ps (at most 150)
+   * - power at the peak workload
+     - 60.9 mW, of which the SRAMs 23.8 mW
+   * - static IR drop
+     - 0.42% (4.6 mV), limit 1.6%
+   * - supply electromigration at 1.25 times that power (own check)
+     - 27.9% of the DC limit, limit 60%
+   * - utilization, placed cells
+     - 52.8%, 52,311
+   * - DRC markers, LVS, routing opens, router markers
+     - 0, clean, 0, 0

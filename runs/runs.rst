@@ -109,3 +109,13 @@ area with macros, and utilization is over the core.
      - 0 KLayout markers; 2 trunk nets open (routing, LVS), 3 Metal3 min-area stubs
      - 1,018,847, 52.8%
      - ECO stage and sign-off from a clean checkout
+   * - clean checkout from the ECO stage on, ECO in two rounds
+     - f313aed
+     - sign-off, SIGNOFF PASS
+     - +0.026 (func and capture, slow, extracted)
+     - 0
+     - +0.050 fast, +0.127 slow
+     - 0
+     - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
+     - 1,018,940, 52.8%
+     - ECO stage and sign-off from a clean checkout
