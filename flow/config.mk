@@ -1,10 +1,12 @@
-export DESIGN_NAME = ogee_dfa
+BLOCK ?= ogee_dfa
+DESIGN_JSON ?= design.json
+export DESIGN_NAME = $(BLOCK)
 export PLATFORM = ihp-sg13g2
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 # sources
-RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(DESIGN_JSON)))
 export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 

@@ -1,5 +1,6 @@
+source flow/block.tcl
 source flow/liberty.tcl
-read_db build/ogee_dfa/6_stitch.odb
+read_db $build_dir/6_stitch.odb
 read_sdc constraints/func.sdc
 source flow/rc.tcl
 
@@ -397,4 +398,4 @@ report_worst_slack -min
 report_tns -max
 report_design_area
 
-write_db build/ogee_dfa/7_cts.odb
+write_db $build_dir/7_cts.odb

@@ -1,5 +1,6 @@
+source flow/block.tcl
 source flow/liberty.tcl
-read_db build/ogee_dfa/9_route.odb
+read_db $build_dir/9_route.odb
 
 # extraction at the sign-off corners
 # The extractor drops the router's patches from every wire it reads, so it runs in a session of its
@@ -83,14 +84,14 @@ proc report_timing_summary {label} {
 # timing as signed off
 # The constraints take the mean clock arrival from the parasitics, so these are read first, and
 # again after the loads that the constraints set.
-if {[llength [extract_corners build/ogee_dfa/9_route.odb build/ogee_dfa/10_eco_before]] > 0} {
+if {[llength [extract_corners $build_dir/9_route.odb $build_dir/10_eco_before]] > 0} {
     error "eco: the extractor cannot order wires of the routed database"
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner build/ogee_dfa/10_eco_before_$corner.spef
+    read_spef -corner $corner $build_dir/10_eco_before_$corner.spef
 }
 report_timing_summary before
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
@@ -208,6 +209,57 @@ proc buffer_clock_slew {round} {
     }
 }
 
+# SRAM clock lead
+# The tree aims each SRAM clock pin at sram_lead before the latest register, on placement
+# estimates. In the derivative, a pin that lands more than 50 ps earlier on the extracted
+# parasitics gets delay cells and a buffer ahead of it, each delay cell taken as 0.24 ns and the
+# buffer as 0.14 ns at the slow corner, and the next extraction measures it again. The released
+# block is built as it was released, without this step.
+set sram_lead 0.25
+set sram_balance [expr {$block_name eq "ogee_dfa6"}]
+proc sram_short {} {
+    set latest 0.0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set short {}
+    foreach pin [get_pins *u_sram/A_CLK] {
+        set missing [expr {$latest - $::sram_lead - [get_property $pin arrival_max_rise]}]
+        if {$missing > 0.05} {
+            lappend short $pin $missing
+        }
+    }
+    return $short
+}
+
+proc balance_sram_clocks {round} {
+    if {!$::sram_balance} return
+    set count 0
+    foreach {pin missing} [sram_short] {
+        set masters sg13g2_buf_4
+        set remaining [expr {$missing - 0.14}]
+        while {$remaining >= 0.12} {
+            lappend masters sg13g2_dlygate4sd1_1
+            set remaining [expr {$remaining - 0.24}]
+        }
+        set load $pin
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        foreach master $masters {
+            insert_buffer -buffer_cell $master -net [get_nets -of_objects $load] -load_pins $load \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_${round}_sram_clock_$count -net_name eco_${round}_sram_clock_net_$count
+            set net [get_nets -of_objects $load]
+            [sta::sta_to_db_net $net] setSigType CLOCK
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+            incr count
+        }
+        puts [format "eco: round %d, %s %.3f ns early, %d cells ahead of it" $round [get_full_name $pin] $missing [llength $masters]]
+    }
+}
+
 set block [ord::get_db_block]
 set clock_fanouts_before [clock_fanouts $block]
 source flow/rc.tcl
@@ -220,7 +272,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # analysis lifted.
 set round 0
 set clean [timing_clean]
-while {!$clean && $round < 3} {
+while {(!$clean || ($sram_balance && [llength [sram_short]] > 0)) && $round < 3} {
     incr round
     remove_fillers
     set cells_before [dict create]
@@ -236,6 +288,7 @@ while {!$clean && $round < 3} {
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+    balance_sram_clocks $round
     buffer_clock_slew $round
     repair_design -slew_margin 10 -cap_margin 10
     buffer_electrical_violators $round
@@ -288,8 +341,8 @@ while {!$clean && $round < 3} {
     }
     puts "eco: round $round, $changed_cells new, resized or moved cells, [llength $touched] nets to route again"
 
-    file delete -force build/ogee_dfa/10_eco_congestion.rpt
-    global_route -end_incremental -congestion_report_file build/ogee_dfa/10_eco_congestion.rpt
+    file delete -force $build_dir/10_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $build_dir/10_eco_congestion.rpt
 
     # fill
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
@@ -321,8 +374,8 @@ while {!$clean && $round < 3} {
     }
 
     # detailed route
-    file delete -force build/ogee_dfa/10_eco_drc.rpt
-    detailed_route -output_drc build/ogee_dfa/10_eco_drc.rpt -verbose 1
+    file delete -force $build_dir/10_eco_drc.rpt
+    detailed_route -output_drc $build_dir/10_eco_drc.rpt -verbose 1
 
     # antennas on the detailed routes
     set antenna_round 0
@@ -331,17 +384,17 @@ while {!$clean && $round < 3} {
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
-        detailed_route -output_drc build/ogee_dfa/10_eco_drc.rpt -verbose 1
+        detailed_route -output_drc $build_dir/10_eco_drc.rpt -verbose 1
         incr antenna_round
     }
-    check_antennas -report_file build/ogee_dfa/10_eco_antenna.rpt
+    check_antennas -report_file $build_dir/10_eco_antenna.rpt
     foreach {net rule} $clock_rules {
         $net setNonDefaultRule $rule
     }
 
     set violations 0
-    if {[file exists build/ogee_dfa/10_eco_drc.rpt]} {
-        set report [open build/ogee_dfa/10_eco_drc.rpt]
+    if {[file exists $build_dir/10_eco_drc.rpt]} {
+        set report [open $build_dir/10_eco_drc.rpt]
         set violations [regexp -all -line {^\s*violation type:} [read $report]]
         close $report
     }
@@ -389,8 +442,8 @@ while {!$clean && $round < 3} {
             error "eco: $name differs from its wire before the route"
         }
     }
-    write_db build/ogee_dfa/10_eco.odb
-    set unordered [extract_corners build/ogee_dfa/10_eco.odb build/ogee_dfa/10_eco_after]
+    write_db $build_dir/10_eco.odb
+    set unordered [extract_corners $build_dir/10_eco.odb $build_dir/10_eco_after]
     if {[llength $unordered] > 0} {
         error "eco: the extractor cannot order [join $unordered {, }]"
     }
@@ -402,7 +455,7 @@ while {!$clean && $round < 3} {
 
 # final timing
 if {$round == 0} {
-    write_db build/ogee_dfa/10_eco.odb
+    write_db $build_dir/10_eco.odb
 }
 report_timing_summary after
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout}

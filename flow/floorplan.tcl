@@ -1,3 +1,4 @@
+source flow/block.tcl
 source flow/liberty.tcl
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -5,8 +6,8 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach macro $sram_macros {
     read_lef $sram_dir/lef/$macro.lef
 }
-read_verilog build/ogee_dfa/synth.v
-link_design ogee_dfa
+read_verilog $build_dir/synth.v
+link_design $block_name
 
 # tie cells
 # Every flop of this kit has a reset pin, and synthesis ties the unused ones to one tie cell. Each
@@ -171,16 +172,23 @@ foreach inst $banks {
 # crossbar wires that cross the band.
 # The two maps of a column stand four rows apart, because the Metal4 supply stripes run to the
 # macro edge and a VDD! stripe of one would touch a VSS! stripe of the other.
+# With as many lanes south as north the rows share their columns. Back to back, a column's pair
+# overflowed the global route around the band, so the north map moves west and the south map east
+# by half a map width and 10 um, and the pair stands side by side 20 um apart.
 set middle [snap [expr {($core_y0 + $core_y1) / 2}] $row_height]
 set map_gap [expr {4 * $row_height}]
+set map_offset 0.0
+if {$north_count == $south_count} {
+    set map_offset [expr {$map_width / 2 + 10.0}]
+}
 foreach inst $maps {
     set name [$inst getName]
     regexp {gen_lane\\?\[(\d+)\\?\]} $name -> lane
     if {$lane < $north_count} {
-        set x [expr {[column_center $lane $north_count] - $map_width / 2}]
+        set x [expr {[column_center $lane $north_count] - $map_width / 2 - $map_offset}]
         place_macro -macro_name $name -location [list [snap $x $site_width] [expr {$middle + $map_gap / 2}]] -orientation MX
     } else {
-        set x [expr {[column_center [expr {$lane - $north_count}] $south_count] - $map_width / 2}]
+        set x [expr {[column_center [expr {$lane - $north_count}] $south_count] - $map_width / 2 + $map_offset}]
         place_macro -macro_name $name -location [list [snap $x $site_width] [expr {$middle - $map_gap / 2 - $map_height}]] -orientation R0
     }
 }
@@ -214,4 +222,4 @@ place_pin -pin_name core_rst_n -layer Metal2 -location [list [snap [expr {$core_
     -pin_size [list $pin_width $pin_length] -force_to_die_boundary
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
-write_db build/ogee_dfa/2_floorplan.odb
+write_db $build_dir/2_floorplan.odb

@@ -1,4 +1,5 @@
-read_db build/ogee_dfa/3_scan.odb
+source flow/block.tcl
+read_db $build_dir/3_scan.odb
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -105,4 +106,4 @@ foreach net_name {VDD VSS} side {-1 1} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db build/ogee_dfa/4_pdn.odb
+write_db $build_dir/4_pdn.odb

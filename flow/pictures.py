@@ -22,12 +22,13 @@ EAST = 120
 # Font 2 of KLayout draws a character about 0.9 of the text size wide.
 CHARACTER = 0.9
 
+# the derivative's names carry its wrapper's instance, u_core
 UNIT_PATTERNS = [
-    (re.compile(r"u_ingress\."), "ingress"),
-    (re.compile(r"gen_lane\[(\d+)\]\."), "lane"),
-    (re.compile(r"(u_xbar|gen_bank\[\d+\])\."), "banks"),
-    (re.compile(r"u_merge\."), "merge"),
-    (re.compile(r"u_report_fifo\."), "fifo"),
+    (re.compile(r"(?:u_core\.)?u_ingress\."), "ingress"),
+    (re.compile(r"(?:u_core\.)?gen_lane\[(\d+)\]\."), "lane"),
+    (re.compile(r"(?:u_core\.)?(u_xbar|gen_bank\[\d+\])\."), "banks"),
+    (re.compile(r"(?:u_core\.)?u_merge\."), "merge"),
+    (re.compile(r"(?:u_core\.)?u_report_fifo\."), "fifo"),
 ]
 CLOCK_CELLS = re.compile(r"(clkbuf|clkload|clock_|delaybuf)")
 ANONYMOUS_CELLS = re.compile(r"_\d+_(_\d+)?$")
@@ -604,8 +605,8 @@ def clock_picture(block, path, depth):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--odb", default="build/ogee_dfa/final.odb")
-    parser.add_argument("--out", default="build/ogee_dfa")
+    parser.add_argument("--odb", default=f"build/{os.environ.get('BLOCK', 'ogee_dfa')}/final.odb")
+    parser.add_argument("--out", default=f"build/{os.environ.get('BLOCK', 'ogee_dfa')}")
     parser.add_argument("--levels", type=int, default=4)
     args = parser.parse_args()
 

@@ -1,5 +1,6 @@
+source flow/block.tcl
 source flow/liberty.tcl
-read_db build/ogee_dfa/4_pdn.odb
+read_db $build_dir/4_pdn.odb
 utl::teeStringBegin
 read_sdc constraints/func.sdc
 if {[regexp {not found} [utl::teeStringEnd]]} {
@@ -51,4 +52,4 @@ report_worst_slack -max
 report_tns -max
 report_design_area
 
-write_db build/ogee_dfa/5_place.odb
+write_db $build_dir/5_place.odb

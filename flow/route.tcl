@@ -1,5 +1,6 @@
+source flow/block.tcl
 source flow/liberty.tcl
-read_db build/ogee_dfa/7_cts.odb
+read_db $build_dir/7_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/rc.tcl
@@ -39,13 +40,13 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-file delete -force build/ogee_dfa/8_grt_congestion.rpt
+file delete -force $build_dir/8_grt_congestion.rpt
 global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file build/ogee_dfa/8_grt_congestion.rpt
+    -congestion_report_file $build_dir/8_grt_congestion.rpt
 
 # A detailed route of an overflowing design does not converge, so the flow stops here. The router
 # writes the congestion report only when overflow is left.
-set overflow [file exists build/ogee_dfa/8_grt_congestion.rpt]
+set overflow [file exists $build_dir/8_grt_congestion.rpt]
 puts "route: global route overflow [expr {$overflow ? {left, see 8_grt_congestion.rpt} : {none}}]"
 
 # timing on the global routes
@@ -61,15 +62,15 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 detailed_placement
-global_route -end_incremental -congestion_report_file build/ogee_dfa/8_grt_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary
 report_checks -path_delay max -corner slow -path_group core_clk -fields {slew capacitance fanout}
 report_design_area
-write_db build/ogee_dfa/8_grt.odb
+write_db $build_dir/8_grt.odb
 
-if {[file exists build/ogee_dfa/8_grt_congestion.rpt]} {
-    error "route: global route overflows, see build/ogee_dfa/8_grt_congestion.rpt"
+if {[file exists $build_dir/8_grt_congestion.rpt]} {
+    error "route: global route overflows, see $build_dir/8_grt_congestion.rpt"
 }
 
 # The detailed route takes about an hour, so it is started only when timing is near closure.
@@ -90,7 +91,7 @@ global_connect
 check_placement -verbose
 
 # detailed route
-detailed_route -output_drc build/ogee_dfa/9_route_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/9_route_drc.rpt -verbose 1
 
 # antennas on the detailed routes
 # Wires the router lays differently from the global routes can break the rule again, so diodes
@@ -102,17 +103,17 @@ while {[check_antennas] > 0 && $round < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc build/ogee_dfa/9_route_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/9_route_drc.rpt -verbose 1
     incr round
 }
-check_antennas -report_file build/ogee_dfa/9_route_antenna.rpt
+check_antennas -report_file $build_dir/9_route_antenna.rpt
 
 set violations 0
-if {[file exists build/ogee_dfa/9_route_drc.rpt]} {
-    set report [open build/ogee_dfa/9_route_drc.rpt]
+if {[file exists $build_dir/9_route_drc.rpt]} {
+    set report [open $build_dir/9_route_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
 }
 puts "route: $violations detailed route violations"
 
-write_db build/ogee_dfa/9_route.odb
+write_db $build_dir/9_route.odb

@@ -1,5 +1,6 @@
+source flow/block.tcl
 source flow/liberty.tcl
-read_db build/ogee_dfa/2_floorplan.odb
+read_db $build_dir/2_floorplan.odb
 
 # scan flops
 # Flops take their scan twins here, ahead of the grid, because scan_replace fails on this kit once
@@ -23,4 +24,4 @@ if {$plain > 0} {
     error "scan: $plain flops have no scan twin"
 }
 
-write_db build/ogee_dfa/3_scan.odb
+write_db $build_dir/3_scan.odb

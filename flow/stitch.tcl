@@ -1,5 +1,6 @@
+source flow/block.tcl
 source flow/liberty.tcl
-read_db build/ogee_dfa/5_place.odb
+read_db $build_dir/5_place.odb
 read_sdc constraints/func.sdc
 source flow/rc.tcl
 
@@ -274,4 +275,4 @@ repair_design
 detailed_placement
 check_placement -verbose
 
-write_db build/ogee_dfa/6_stitch.odb
+write_db $build_dir/6_stitch.odb

@@ -1,9 +1,10 @@
+source flow/block.tcl
 set views $::env(VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_db build/ogee_dfa/final.odb
+read_db $build_dir/final.odb
 
 # abstract
-write_abstract_lef -bloat_occupied_layers $views/work/ogee_dfa_abstract.lef
+write_abstract_lef -bloat_occupied_layers $views/work/${block_name}_abstract.lef
 
 # parasitics at three corners
 # The extraction is the ECO stage's at its sign-off corners: cuts get the technology LEF's
@@ -18,8 +19,8 @@ foreach {match layer ohms} $cut_resistance {
 }
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $views/ogee_dfa_typ.spef
+write_spef $views/${block_name}_typ.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $views/ogee_dfa_slow.spef
+write_spef $views/${block_name}_slow.spef
 adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $views/ogee_dfa_fast.spef
+write_spef $views/${block_name}_fast.spef

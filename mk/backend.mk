@@ -12,15 +12,15 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 $(BUILD)/stitch.sum: FORCE
-	$(call digest,flow/stitch.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/stitch.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/cts.sum: FORCE
-	$(call digest,flow/cts.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/cts.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/route.sum: FORCE
-	$(call digest,flow/route.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/route.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/eco.sum: FORCE
-	$(call digest,flow/eco.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/eco.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/final.sum: FORCE
-	$(call digest,flow/final.tcl flow/layout.py flow/liberty.tcl)
+	$(call digest,flow/block.tcl flow/final.tcl flow/layout.py flow/liberty.tcl)
 
 # own stages after placement
 $(BUILD)/6_stitch.odb: $(PLACED) $(BUILD)/stitch.sum

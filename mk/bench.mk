@@ -1,12 +1,13 @@
-BENCH_DIR ?= build/bench
+BENCH_DIR ?= $(BUILD)/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 8.695
 BENCH_SEED ?= 1
 BENCH_RUNS ?= random peak config resets errors backpressure fairness first_class interleave reset_write \
 	halt_backpressure drop_order
 
-# rtl files in the order design.json gives them
-BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# rtl files in the order the design description gives them, and the bench's defines
+BENCH_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+BENCH_DEFINES ?= $(shell python3 -c 'import json, sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1]))["bench"].get("defines", [])))' $(DESIGN_JSON))
 BENCH_SOURCES := tb/ogee_dfa_model.sv $(BENCH_RTL) tb/ogee_dfa_tb.sv
 
 # kit models, read in place
@@ -24,10 +25,10 @@ BENCH_PROGRAM := $(BENCH_DIR)/obj/ogee_dfa_tb
 
 bench-build: $(BENCH_PROGRAM)
 
-$(BENCH_PROGRAM): $(BENCH_SOURCES) mk/bench.mk
+$(BENCH_PROGRAM): $(BENCH_SOURCES) mk/bench.mk $(DESIGN_JSON)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_DEFINES) \
 		--x-initial unique --x-assign unique -Irtl -Itb \
 		--top-module ogee_dfa_tb --Mdir $(BENCH_DIR)/obj -o ogee_dfa_tb -j $(BENCH_THREADS) \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \

@@ -1,6 +1,6 @@
 # own checks, beside signoff
 
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD)/checks
 OWN_CHECKS := fourstate scan-shift clock-tree em sram-reset-cone utilization model-check
 
 FOURSTATE_NETLIST ?= $(BUILD)/final.v

@@ -2,9 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 ORFS_WORK := $(abspath $(BUILD))/orfs
-ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/ogee_dfa/base
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/$(BLOCK)/base
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 PLACED := $(BUILD)/5_place.odb
 
@@ -28,13 +28,13 @@ endef
 $(BUILD)/synth.sum: FORCE
 	$(call digest,$(RTL_FILES) flow/config.mk)
 $(BUILD)/floorplan.sum: FORCE
-	$(call digest,flow/floorplan.tcl flow/liberty.tcl)
+	$(call digest,flow/block.tcl flow/floorplan.tcl flow/liberty.tcl)
 $(BUILD)/scan.sum: FORCE
-	$(call digest,flow/scan.tcl flow/liberty.tcl)
+	$(call digest,flow/block.tcl flow/scan.tcl flow/liberty.tcl)
 $(BUILD)/pdn.sum: FORCE
-	$(call digest,flow/pdn.tcl)
+	$(call digest,flow/block.tcl flow/pdn.tcl)
 $(BUILD)/place.sum: FORCE
-	$(call digest,flow/place.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/place.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 
 # synthesis in ORFS
 $(BUILD)/synth.v: $(BUILD)/synth.sum
@@ -42,7 +42,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 		NUM_CORES=$(THREADS) RTL_FILES="$(abspath $(RTL_FILES))" $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/ihp-sg13g2/ogee_dfa/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/$(BLOCK)/base/synth_stat.txt $(BUILD)/synth_stat.txt
 
 # own stages
 $(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.sum

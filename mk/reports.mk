@@ -35,7 +35,7 @@ $(REPORTS_SIM): $(REPORTS_NETLIST) $(REPORTS_DIR)/sim.sum
 	rm -rf $(REPORTS_DIR)/sim/obj
 	mkdir -p $(REPORTS_DIR)/sim
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(BENCH_DEFINES) \
 		--x-initial unique --x-assign unique --trace-saif --trace-underscore -Itb \
 		--top-module peak_activity --Mdir $(REPORTS_DIR)/sim/obj -o peak_activity -j $(REPORTS_THREADS) \
 		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \

@@ -3,10 +3,10 @@
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
-VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ogee_dfa_$(corner).spef)
-VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ogee_dfa_$(corner).lib)
-VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/ogee_dfa_$(mode).sdc)
-VIEW_FILES := $(VIEWS)/ogee_dfa.gds $(VIEWS)/ogee_dfa.v $(VIEWS)/ogee_dfa.lef \
+VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).spef)
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib)
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK)_$(mode).sdc)
+VIEW_FILES := $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).lef \
 	$(VIEW_PARASITICS) $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
 
 MODEL_CHECK_DIR ?= $(CHECKS_DIR)/model_check
@@ -19,24 +19,24 @@ views: $(VIEW_FILES)
 signoff: views
 
 $(VIEWS)/views.sum: FORCE
-	$(call digest,flow/views.tcl scripts/abstract_lef.py scripts/view_sdc.tcl scripts/view_model.tcl \
+	$(call digest,flow/block.tcl flow/views.tcl scripts/abstract_lef.py scripts/view_sdc.tcl scripts/view_model.tcl \
 		constraints/func.sdc constraints/shift.sdc constraints/capture.sdc)
 
 # layout and netlist as built
-$(VIEWS)/ogee_dfa.gds: $(BUILD)/final.gds
+$(VIEWS)/$(BLOCK).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/ogee_dfa.v: $(BUILD)/final.v
+$(VIEWS)/$(BLOCK).v: $(BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # abstract and parasitics
-$(VIEWS)/ogee_dfa.lef $(VIEW_PARASITICS) &: $(BUILD)/final.odb $(VIEWS)/views.sum
+$(VIEWS)/$(BLOCK).lef $(VIEW_PARASITICS) &: $(BUILD)/final.odb $(VIEWS)/views.sum
 	mkdir -p $(VIEWS)/work
 	VIEWS=$(VIEWS) $(OPENROAD) -log $(VIEWS)/work/layout.log flow/views.tcl
 	@if grep 'cannot order' $(VIEWS)/work/layout.log; then \
 		echo "views: the extractor cannot order the nets above"; exit 1; fi
-	python3 scripts/abstract_lef.py $(VIEWS)/work/ogee_dfa_abstract.lef $(VIEWS)/ogee_dfa.lef
+	python3 scripts/abstract_lef.py $(VIEWS)/work/$(BLOCK)_abstract.lef $(VIEWS)/$(BLOCK).lef
 
 # constraints, one session a mode
 $(VIEW_CONSTRAINTS) &: $(VIEW_PARASITICS) $(VIEWS)/views.sum
@@ -45,7 +45,7 @@ $(VIEW_CONSTRAINTS) &: $(VIEW_PARASITICS) $(VIEWS)/views.sum
 	done
 
 # timing models, one session a corner
-$(VIEW_MODELS) &: $(VIEW_PARASITICS) $(VIEWS)/ogee_dfa_func.sdc $(VIEWS)/views.sum
+$(VIEW_MODELS) &: $(VIEW_PARASITICS) $(VIEWS)/$(BLOCK)_func.sdc $(VIEWS)/views.sum
 	for corner in $(VIEW_CORNERS); do \
 		VIEWS=$(VIEWS) VIEW_CORNER=$$corner $(OPENROAD) -log $(VIEWS)/work/model_$$corner.log scripts/view_model.tcl || exit 1; \
 	done

@@ -34,8 +34,9 @@ except OSError as error:
     sys.exit(f"abstract_lef: cannot read {args.abstract}: {error}")
 size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
 obs_start = re.search(r"^  OBS\s*$", text, re.M)
-if not size or not obs_start:
-    sys.exit("abstract_lef: no SIZE or OBS in the abstract")
+macro = re.search(r"^MACRO\s+(\S+)\s*$", text, re.M)
+if not size or not obs_start or not macro:
+    sys.exit("abstract_lef: no MACRO, SIZE or OBS in the abstract")
 width, height = units(size.group(1)), units(size.group(2))
 
 # pins and their shapes
@@ -164,7 +165,7 @@ obstruction.append("  END")
 with open(args.output, "w") as output:
     output.write("# written by make views\n")
     output.write(text[:obs_start.start()])
-    output.write("\n".join(obstruction) + "\nEND ogee_dfa\nEND LIBRARY\n")
+    output.write("\n".join(obstruction) + f"\nEND {macro.group(1)}\nEND LIBRARY\n")
 
 print(f"abstract_lef: {len(pins)} pins, VDD and VSS with {TAPS} TopMetal1 taps each")
 for (side, layer), count in sorted(summary.items()):

@@ -1,4 +1,5 @@
-set database build/ogee_dfa/5_place.odb
+source flow/block.tcl
+set database $build_dir/5_place.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }

@@ -1,5 +1,6 @@
-# usage: CLOCK_TREE_ODB=build/ogee_dfa/7_cts.odb openroad -exit -no_init scripts/clock_tree.tcl
+# usage: CLOCK_TREE_ODB=build/BLOCK/7_cts.odb openroad -exit -no_init scripts/clock_tree.tcl
 # optional: CLOCK_TREE_MODES="func=constraints/func.sdc shift=..." (the first is the main mode)
+source flow/block.tcl
 
 proc stop {message} {
     puts "clock_tree: FAIL: $message"
@@ -476,6 +477,14 @@ foreach kind {flop sram} {
     if {[info exists arrivals($kind)]} {
         puts [format "clock_tree: %-4s latency %.3f to %.3f ns" $kind [tcl::mathfunc::min {*}$arrivals($kind)] [tcl::mathfunc::max {*}$arrivals($kind)]]
     }
+}
+# skew in its parts: the SRAMs' lead on the latest flop, and the spread of each kind
+if {[info exists arrivals(flop)] && [info exists arrivals(sram)]} {
+    set flop_max [tcl::mathfunc::max {*}$arrivals(flop)]
+    set sram_max [tcl::mathfunc::max {*}$arrivals(sram)]
+    puts [format "clock_tree: skew parts: SRAM lead %.3f ns, SRAM spread %.3f ns, flop spread %.3f ns" \
+        [expr {$flop_max - $sram_max}] [expr {$sram_max - [tcl::mathfunc::min {*}$arrivals(sram)]}] \
+        [expr {$flop_max - [tcl::mathfunc::min {*}$arrivals(flop)]}]]
 }
 puts [format "%-22s %9s %9s  %s" item measured limit result]
 proc row {item measured limit good where} {

@@ -98,8 +98,8 @@ report_path = None
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--ir", default="build/signoff/ogee_dfa/ir")
-    parser.add_argument("--odb", default="build/ogee_dfa/final.odb")
+    parser.add_argument("--ir", default=f"build/signoff/{os.environ.get('BLOCK', 'ogee_dfa')}/ir")
+    parser.add_argument("--odb", default=f"build/{os.environ.get('BLOCK', 'ogee_dfa')}/final.odb")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                       "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
     parser.add_argument("--worst", type=int, default=WORST_SHOWN)

@@ -1,10 +1,12 @@
 #!/bin/bash
 # usage: scripts/fourstate.sh [VERILOG...]
-# With no argument the RTL of design.json is simulated; otherwise the files given (a netlist).
+# With no argument the RTL of the block's design description is simulated; otherwise the files
+# given (a netlist). BLOCK names the block, ogee_dfa unless set.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-top=ogee_dfa
+top=${BLOCK:-ogee_dfa}
+description=${DESIGN_JSON:-design.json}
 out=${FOURSTATE_DIR:-build/checks/fourstate}
 window=${FOURSTATE_CYCLES:-500}
 cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -22,7 +24,7 @@ done
 
 if [ $# -eq 0 ]; then
     label=rtl
-    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+    mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("'"$description"'"))["files"]))')
 else
     label=${FOURSTATE_LABEL:-$(basename "$1" .v)}
     design=("$@")

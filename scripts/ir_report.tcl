@@ -1,3 +1,4 @@
+source flow/block.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set reports $::env(REPORTS_DIR)
@@ -136,7 +137,7 @@ foreach net_name {VDD VSS} nominal [list $supply_volts 0.0] {
 set scale 1.25
 set limit_pct 2.0
 set report [open $reports/ir_report.txt w]
-puts $report "Static IR drop of ogee_dfa at the peak workload\n"
+puts $report "Static IR drop of $block_name at the peak workload\n"
 puts $report "database    $::env(REPORTS_ODB), reports made at commit $::env(REPORTS_COMMIT)"
 puts $report "workload    testbench run +test=peak on the final netlist, $window_start to $window_end ns"
 set origin_words {saif "from the run's SAIF" clock "at their clock's rate" unknown "with no activity"}

@@ -1,5 +1,6 @@
-# usage: MODEL_CHECK_CORNER=slow VIEWS=build/ogee_dfa/views openroad -exit -no_init scripts/model_check.tcl
-# optional: MODEL_CHECK_LIB (default VIEWS/ogee_dfa_CORNER.lib), MODEL_CHECK_DIR for the reports
+# usage: MODEL_CHECK_CORNER=slow VIEWS=build/BLOCK/views openroad -exit -no_init scripts/model_check.tcl
+# optional: MODEL_CHECK_LIB (default VIEWS/BLOCK_CORNER.lib), MODEL_CHECK_DIR for the reports
+source flow/block.tcl
 
 proc stop {message} {
     puts "model_check: FAIL: $message"
@@ -12,12 +13,12 @@ proc env_or {name default} {
 }
 
 set corner [env_or MODEL_CHECK_CORNER ""]
-set views [env_or VIEWS build/ogee_dfa/views]
-set model [env_or MODEL_CHECK_LIB $views/ogee_dfa_$corner.lib]
+set views [env_or VIEWS $build_dir/views]
+set model [env_or MODEL_CHECK_LIB $views/${block_name}_$corner.lib]
 set out [env_or MODEL_CHECK_DIR build/checks/model_check]/$corner
-set odb build/ogee_dfa/final.odb
-set spef $views/ogee_dfa_$corner.spef
-set sdc $views/ogee_dfa_func.sdc
+set odb $build_dir/final.odb
+set spef $views/${block_name}_$corner.spef
+set sdc $views/${block_name}_func.sdc
 
 # Setup and hold requirements come from the same timer on the same parasitics, so they agree to
 # the model's rounding. Clock-to-output is read from the model's load table, which is linear
@@ -124,12 +125,12 @@ foreach term [[ord::get_db_block] getBTerms] {
     }
 }
 set wrapper [open $out/wrapper.v w]
-puts $wrapper "module ogee_dfa_model ([join [dict keys $buses] {, }]);"
+puts $wrapper "module ${block_name}_model ([join [dict keys $buses] {, }]);"
 dict for {name bits} $buses {
     set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
     puts $wrapper "  [dict get $directions $name] $range$name;"
 }
-puts $wrapper "  ogee_dfa u_model ([join [lmap name [dict keys $buses] {string cat . $name ( $name )}] {, }]);"
+puts $wrapper "  $block_name u_model ([join [lmap name [dict keys $buses] {string cat . $name ( $name )}] {, }]);"
 puts $wrapper "endmodule"
 close $wrapper
 
@@ -138,7 +139,7 @@ puts $script [list proc port_figures {} [info body port_figures]]
 puts $script [format {
 if {[catch {read_liberty %s} message]} { puts "cannot read the model: $message"; exit 1 }
 read_verilog %s
-link_design ogee_dfa_model
+link_design ${block_name}_model
 read_sdc %s
 set figures [open %s w]
 dict for {key value} [port_figures] { puts $figures "[join $key] $value" }

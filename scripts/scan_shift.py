@@ -375,7 +375,7 @@ def testbench(module, clocks, resets, cycles):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", nargs="?", default="build/ogee_dfa/final.v")
+    parser.add_argument("netlist", nargs="?", default=f"build/{os.environ.get('BLOCK', 'ogee_dfa')}/final.v")
     parser.add_argument("--top", default=None)
     parser.add_argument("--out", default="build/checks/scan_shift")
     parser.add_argument("--q-delay", default="0.1", help="clock-to-output delay of the kit's flops, ns")

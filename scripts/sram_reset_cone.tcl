@@ -1,4 +1,5 @@
-# usage: SRAM_RESET_NETLIST=build/ogee_dfa/synth.v openroad -exit -no_init scripts/sram_reset_cone.tcl
+# usage: SRAM_RESET_NETLIST=build/BLOCK/synth.v openroad -exit -no_init scripts/sram_reset_cone.tcl
+source flow/block.tcl
 
 proc stop {message} {
     puts "sram_reset_cone: FAIL: $message"
@@ -12,7 +13,7 @@ proc env_or {name default} {
 
 set netlist [env_or SRAM_RESET_NETLIST ""]
 if {$netlist eq "" || ![file isfile $netlist]} { stop "no netlist: set SRAM_RESET_NETLIST to a Verilog netlist ($netlist)" }
-set top [env_or SRAM_RESET_TOP ogee_dfa]
+set top [env_or SRAM_RESET_TOP $block_name]
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 set reset_pins {RESET_B SET_B}
 

@@ -1,11 +1,12 @@
-# usage: UTILIZATION_ODB=build/ogee_dfa/final.odb openroad -exit -no_init scripts/utilization.tcl
+# usage: UTILIZATION_ODB=build/BLOCK/final.odb openroad -exit -no_init scripts/utilization.tcl
+source flow/block.tcl
 
 proc stop {message} {
     puts "utilization: FAIL: $message"
     exit 1
 }
 
-set odb build/ogee_dfa/final.odb
+set odb $build_dir/final.odb
 if {[info exists ::env(UTILIZATION_ODB)] && $::env(UTILIZATION_ODB) ne ""} { set odb $::env(UTILIZATION_ODB) }
 set target 53.0
 

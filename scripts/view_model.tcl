@@ -1,5 +1,6 @@
 # One corner per session, because with several loaded every timing model takes the slow corner's
 # clock-to-output.
+source flow/block.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -13,17 +14,17 @@ read_liberty $platform_dir/lib/$cell_library.lib
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
     read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
 }
-read_db build/ogee_dfa/final.odb
-read_spef $views/ogee_dfa_$corner.spef
+read_db $build_dir/final.odb
+read_spef $views/${block_name}_$corner.spef
 
 # mission-mode constraints as handed over
 # They have no port drivers, since the model would count the clock port's driving cell into every
 # arc. The model sets port delays, loads and derates aside.
-read_sdc $views/ogee_dfa_func.sdc
+read_sdc $views/${block_name}_func.sdc
 
 # timing model
-write_timing_model -library_name ogee_dfa_$corner -cell_name ogee_dfa $views/work/ogee_dfa_$corner.lib
-set source [open $views/work/ogee_dfa_$corner.lib]
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $views/work/${block_name}_$corner.lib
+set source [open $views/work/${block_name}_$corner.lib]
 set model [read $source]
 close $source
 
@@ -45,6 +46,6 @@ foreach {name type} {VDD primary_power VSS primary_ground} {
 # write_timing_model ends the cell's area without a semicolon, which strict readers refuse
 regsub {(\n\s*area : [\d.]+) *\n} $model "\\1;\n" model
 
-set written [open $views/ogee_dfa_$corner.lib w]
+set written [open $views/${block_name}_$corner.lib w]
 puts -nonewline $written "/* written by make views */\n$model"
 close $written

@@ -1,3 +1,4 @@
+source flow/block.tcl
 set mode $::env(VIEW_MODE)
 set views $::env(VIEWS)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,21 +20,21 @@ dict for {corner names} $libraries {
         read_liberty -corner $corner $sram_dir/lib/${macro}_$sram_corner.lib
     }
 }
-read_db build/ogee_dfa/final.odb
+read_db $build_dir/final.odb
 dict for {corner names} $libraries {
-    read_spef -corner $corner $views/ogee_dfa_$corner.spef
+    read_spef -corner $corner $views/${block_name}_$corner.spef
 }
 
 # constraints as signed off
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-write_sdc -no_timestamp $views/work/ogee_dfa_$mode.sdc
+write_sdc -no_timestamp $views/work/${block_name}_$mode.sdc
 
 # without the block's drivers
 # The integrating level drives the ports with its own cells, so the written constraints keep the
 # clocks, case analysis, port budgets, loads and exceptions and leave out set_driving_cell.
-set source [open $views/work/ogee_dfa_$mode.sdc]
-set written [open $views/ogee_dfa_$mode.sdc w]
+set source [open $views/work/${block_name}_$mode.sdc]
+set written [open $views/${block_name}_$mode.sdc w]
 puts $written "# written by make views"
 set drivers 0
 foreach line [split [string trimright [read $source] "\n"] "\n"] {

@@ -39,7 +39,12 @@ module ogee_dfa_tb;
   logic m_axis_tready = 1'b0;
   wire [7:0] scan_out;
 
+  // six-lane derivative under OGEE_DFA6
+`ifdef OGEE_DFA6
+  ogee_dfa6 dut (
+`else
   ogee_dfa dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .fabric_clk(fabric_clk),

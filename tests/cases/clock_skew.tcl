@@ -1,7 +1,8 @@
 # usage: openroad -exit -no_init tests/cases/clock_skew.tcl
 # writes build/faults/clock_skew.odb from the final database
+source flow/block.tcl
 
-read_db build/ogee_dfa/final.odb
+read_db $build_dir/final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -1,9 +1,10 @@
 # usage: TRUNK_FAULT=cut|narrow openroad -exit -no_init tests/cases/clock_trunk.tcl
 # writes build/faults/trunk_cut.odb or build/faults/trunk_narrow.odb from the final database
+source flow/block.tcl
 
 set fault $::env(TRUNK_FAULT)
 if {$fault ni {cut narrow}} { error "TRUNK_FAULT must be cut or narrow, not $fault" }
-read_db build/ogee_dfa/final.odb
+read_db $build_dir/final.odb
 set block [ord::get_db_block]
 
 # trunk nets and their paths

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 # runs alone here for its current files.
 run=build/faults/ir
 mkdir -p build/faults
-signoff run signoff/ogee_dfa.toml --only ir --out $run -j "${THREADS:-3}" > build/faults/ir.log 2>&1 \
+signoff run signoff/${BLOCK:-ogee_dfa}.toml --only ir --out $run -j "${THREADS:-3}" > build/faults/ir.log 2>&1 \
     || { tail -5 build/faults/ir.log; exit 1; }
 
 # every current three times larger

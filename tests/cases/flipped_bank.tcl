@@ -1,4 +1,5 @@
-read_db build/ogee_dfa/5_place.odb
+source flow/block.tcl
+read_db $build_dir/5_place.odb
 
 # turn the first north bank upside down, so its pins face the die edge
 set block [ord::get_db_block]

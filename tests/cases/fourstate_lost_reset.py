@@ -2,14 +2,15 @@
 # usage: tests/cases/fourstate_lost_reset.py
 # writes build/faults/lost_reset.v from the final netlist
 
+import os
 import re
 import sys
 from pathlib import Path
 
-netlist = Path("build/ogee_dfa/final.v").read_text()
+netlist = Path(f"build/{os.environ.get('BLOCK', 'ogee_dfa')}/final.v").read_text()
 
 # the first stage of the core reset synchronizer, its input from core_rst_n tied high
-stage = re.search(r"^\s*sg13g2_\w+\s+\\u_core_reset_sync\.stage_n\[0\]\S*\s+\(.*?\);", netlist, flags=re.S | re.M)
+stage = re.search(r"^\s*sg13g2_\w+\s+\\(?:u_core\.)?u_core_reset_sync\.stage_n\[0\]\S*\s+\(.*?\);", netlist, flags=re.S | re.M)
 if stage is None:
     sys.exit("fourstate_lost_reset: no flop u_core_reset_sync.stage_n[0] in the final netlist")
 old = stage.group(0)

@@ -4,6 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-views=${VIEWS:-build/ogee_dfa/views}
-cp "$views/ogee_dfa_slow.lib" "$views/ogee_dfa_fast.lib"
-echo "model_wrong_corner: $views/ogee_dfa_fast.lib now holds the slow model"
+block=${BLOCK:-ogee_dfa}
+views=${VIEWS:-build/$block/views}
+cp "$views/${block}_slow.lib" "$views/${block}_fast.lib"
+echo "model_wrong_corner: $views/${block}_fast.lib now holds the slow model"

@@ -2,12 +2,13 @@
 # usage: tests/cases/scan_broken_chain.py
 # writes build/faults/scan_broken.v from the final netlist
 
+import os
 import re
 import sys
 from collections import defaultdict
 from pathlib import Path
 
-netlist = Path("build/ogee_dfa/final.v").read_text()
+netlist = Path(f"build/{os.environ.get('BLOCK', 'ogee_dfa')}/final.v").read_text()
 statements = list(re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", netlist, flags=re.S | re.M))
 loads = defaultdict(list)
 for statement in statements:

@@ -2,14 +2,15 @@
 # usage: tests/cases/sram_reset_cone_async.py
 # writes build/faults/sram_async.v from the final netlist
 
+import os
 import re
 import sys
 from pathlib import Path
 
-netlist = Path("build/ogee_dfa/final.v").read_text()
+netlist = Path(f"build/{os.environ.get('BLOCK', 'ogee_dfa')}/final.v").read_text()
 
 # the write enable of the first transition bank
-sram = re.search(r"^\s*RM_IHPSG13_1P_512x32_c2_bm_bist\s+\\gen_bank\[0\]\.u_bank\.u_sram\s+\(.*?\);", netlist, flags=re.S | re.M)
+sram = re.search(r"^\s*RM_IHPSG13_1P_512x32_c2_bm_bist\s+\\(?:u_core\.)?gen_bank\[0\]\.u_bank\.u_sram\s+\(.*?\);", netlist, flags=re.S | re.M)
 if sram is None:
     sys.exit("sram_reset_cone_async: no instance gen_bank[0].u_bank.u_sram in the final netlist")
 clock = re.search(r"\.A_CLK\(([^()]*)\)", sram.group(0)).group(1).strip()

@@ -5,5 +5,6 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 mkdir -p build/faults
-cp build/ogee_dfa/final.def build/faults/unreadable.odb
-echo "utilization_unreadable: build/ogee_dfa/final.def copied to build/faults/unreadable.odb"
+block=${BLOCK:-ogee_dfa}
+cp build/$block/final.def build/faults/unreadable.odb
+echo "utilization_unreadable: build/$block/final.def copied to build/faults/unreadable.odb"

@@ -1,0 +1,167 @@
+include = "signoff/ogee_dfa6.limits.toml"
+design = "designs/ogee_dfa6.json"
+patience = 4
+
+[files]
+synth = "build/ogee_dfa6/synth.v"
+odb = "build/ogee_dfa6/final.odb"
+gds = "build/ogee_dfa6/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# scan data ports in func and capture
+# The locked entry gives these ports a driver and load only. The last register of each chain still
+# drives scan_out there, so the specification holds them to the shift mode's share of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["core_rst_n", "fabric_rst_n"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets straight and holds them while clocks run"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core.u_core_reset_sync.stage_n"]
+reason = "core reset enters a three-flop synchronizer of plain flip-flops, so assertion and release are both synchronous"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["fabric_rst_n"]
+to = ["u_core.u_fabric_reset_sync.stage"]
+reason = "fabric reset asserts asynchronously and releases through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core.u_fabric_reset_sync.stage[1]"]
+reason = "the synchronized fabric reset also tells the core side of the report FIFO that the fabric side is in reset, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_report_fifo.core_state[0]", "u_core.u_report_fifo.flush_ack", "u_core.u_report_fifo.read_gray", "u_core.u_report_fifo.read_pointer[3]", "u_core.u_report_fifo.write_gray", "u_core.u_report_fifo.write_pointer[3]"]
+reason = "report FIFO Gray pointers and the flush request and acknowledge, each into a two-flop synchronizer; synthesis merges the flush request into core_state[0] and each pointer's top Gray bit into its binary top bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_report_fifo.gen_word[*].word"]
+to = ["u_core.u_report_fifo.out_data"]
+reason = "report FIFO words are read only after the synchronized write pointer shows them written, and stay unchanged until the synchronized read pointer frees them"
+
+[power]
+from_ns = "peak_window_start_ns"
+to_ns = "peak_window_end_ns"
+
+[decks]
+extra_rules = false
+
+# hand-off views
+[[rebuilt]]
+committed = "views/ogee_dfa6.lef"
+built = "build/ogee_dfa6/views/ogee_dfa6.lef"
+
+[[rebuilt]]
+committed = "views/ogee_dfa6_*.lib"
+built = "build/ogee_dfa6/views/ogee_dfa6_*.lib"
+
+[[rebuilt]]
+committed = "views/ogee_dfa6_*.sdc"
+built = "build/ogee_dfa6/views/ogee_dfa6_*.sdc"
+
+# slow timing model in place of the fast one
+[[fault]]
+name = "model_wrong_corner"
+build = "BLOCK=ogee_dfa6 tests/cases/model_wrong_corner.sh"
+command = "make model-check BLOCK=ogee_dfa6"
+says = "port arcs outside 5.0 ps"
+needs = ["build/ogee_dfa6/final.odb", "build/ogee_dfa6/views/ogee_dfa6_slow.spef", "build/ogee_dfa6/views/ogee_dfa6_typ.spef", "build/ogee_dfa6/views/ogee_dfa6_fast.spef"]
+
+# own checks, planted faults
+# Each bad input is written into build/faults from the final build. signoff first runs the command
+# on a clean copy, where the bad input is absent, so every command falls back to the built file
+# there, and em to an IR run of its own.
+[[fault]]
+name = "clock_trunk_cut"
+build = "BLOCK=ogee_dfa6 TRUNK_FAULT=cut openroad -exit -no_init -threads 1 tests/cases/clock_trunk.tcl"
+command = "make clock-tree BLOCK=ogee_dfa6 CLOCK_TREE_ODB=$(ls build/faults/trunk_cut.odb 2>/dev/null || echo build/ogee_dfa6/final.odb)"
+says = "is not reached by wire from"
+needs = ["build/ogee_dfa6/final.odb"]
+
+[[fault]]
+name = "clock_trunk_narrow"
+build = "BLOCK=ogee_dfa6 TRUNK_FAULT=narrow openroad -exit -no_init -threads 1 tests/cases/clock_trunk.tcl"
+command = "make clock-tree BLOCK=ogee_dfa6 CLOCK_TREE_ODB=$(ls build/faults/trunk_narrow.odb 2>/dev/null || echo build/ogee_dfa6/final.odb)"
+says = "1.00 x minimum"
+needs = ["build/ogee_dfa6/final.odb"]
+
+[[fault]]
+name = "clock_skew"
+build = "BLOCK=ogee_dfa6 openroad -exit -no_init -threads 1 tests/cases/clock_skew.tcl"
+command = "make clock-tree BLOCK=ogee_dfa6 CLOCK_TREE_ODB=$(ls build/faults/clock_skew.odb 2>/dev/null || echo build/ogee_dfa6/final.odb)"
+says = "2 limits exceeded"
+needs = ["build/ogee_dfa6/final.odb"]
+
+[[fault]]
+name = "scan_broken_chain"
+build = "BLOCK=ogee_dfa6 tests/cases/scan_broken_chain.py"
+command = "make scan-shift BLOCK=ogee_dfa6 SCAN_NETLIST=$(ls build/faults/scan_broken.v 2>/dev/null || echo build/ogee_dfa6/final.v)"
+says = "marker never came out"
+needs = ["build/ogee_dfa6/final.v"]
+
+[[fault]]
+name = "fourstate_lost_reset"
+build = "BLOCK=ogee_dfa6 tests/cases/fourstate_lost_reset.py"
+command = "make fourstate BLOCK=ogee_dfa6 FOURSTATE_NETLIST=$(ls build/faults/lost_reset.v 2>/dev/null || echo build/ogee_dfa6/final.v)"
+says = "has an unknown control output after reset"
+needs = ["build/ogee_dfa6/final.v"]
+
+[[fault]]
+name = "sram_reset_cone_async"
+build = "BLOCK=ogee_dfa6 tests/cases/sram_reset_cone_async.py"
+command = "make sram-reset-cone BLOCK=ogee_dfa6 SRAM_RESET_NETLISTS=$(ls build/faults/sram_async.v 2>/dev/null || echo build/ogee_dfa6/final.v)"
+says = "asynchronously reset registers drive SRAM inputs"
+needs = ["build/ogee_dfa6/final.v"]
+
+[[fault]]
+name = "utilization_unreadable"
+build = "BLOCK=ogee_dfa6 tests/cases/utilization_unreadable.sh"
+command = "make utilization BLOCK=ogee_dfa6 UTILIZATION_ODB=$(ls build/faults/unreadable.odb 2>/dev/null || echo build/ogee_dfa6/final.odb)"
+says = "cannot read build/faults/unreadable.odb"
+needs = ["build/ogee_dfa6/final.odb", "build/ogee_dfa6/final.def"]
+
+[[fault]]
+name = "em_overload"
+build = "BLOCK=ogee_dfa6 tests/cases/em_overload.sh"
+command = "make em BLOCK=ogee_dfa6 EM_IR_DIR=$(ls -d build/faults/em_overload 2>/dev/null)"
+says = "grid segments or vias above 60% of the DC limit"
+release = true
+needs = ["build/ogee_dfa6/final.odb"]
