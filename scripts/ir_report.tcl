@@ -95,6 +95,7 @@ foreach net_name {VDD VSS} {
 # feeds and worst node of each rail
 set worst {}
 set taps {}
+set tap_currents {}
 foreach net_name {VDD VSS} nominal [list $supply_volts 0.0] {
     set north {}
     set south {}
@@ -112,6 +113,44 @@ foreach net_name {VDD VSS} nominal [list $supply_volts 0.0] {
     }
     dict set taps $net_name [format "%d taps, north at x = %s um, south at x = %s um" \
         [expr {[llength $north] + [llength $south]}] [join [lsort -real $north] {, }] [join [lsort -real $south] {, }]]
+
+    # tap currents
+    # The solver feeds each tap at one node, the strap's node nearest the die edge, so a tap's
+    # current is the sum over the TopMetal1 segments that end on that node.
+    set segments {}
+    set file [open $reports/ir/$net_name.current.csv]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
+        if {$layer0 eq "TopMetal1" && $layer1 eq "TopMetal1"} {
+            lappend segments [list $x0 $y0 $x1 $y1 $amps]
+        }
+    }
+    close $file
+    foreach side {north south} {
+        foreach x [set $side] {
+            set node {}
+            foreach segment $segments {
+                foreach {node_x node_y} [lrange $segment 0 3] {
+                    if {abs($node_x - $x) > 0.01} continue
+                    if {$node eq {} || ($side eq "south" ? $node_y < $node : $node_y > $node)} {
+                        set node $node_y
+                    }
+                }
+            }
+            if {$node eq {}} {
+                error "ir_report: no TopMetal1 node under the $net_name tap at x = $x um"
+            }
+            set amps 0.0
+            foreach segment $segments {
+                lassign $segment x0 y0 x1 y1 current
+                if {(abs($x0 - $x) <= 0.01 && $y0 == $node) || (abs($x1 - $x) <= 0.01 && $y1 == $node)} {
+                    set amps [expr {$amps + abs($current)}]
+                }
+            }
+            dict lappend tap_currents $net_name [list $side $x [expr {$amps * 1e3}]]
+        }
+    }
 
     set file [open $reports/ir/$net_name.voltage.csv]
     gets $file
@@ -169,6 +208,23 @@ foreach net_name {VDD VSS} {
         puts $report [format "%-5s %-12s %10.2f %6.2f%% %6.1f%%  %-6s %s" $net_name $load [expr {$drop_mv * $factor}] \
             $share $limit $result $where]
     }
+}
+puts $report ""
+puts $report [format "%-5s %-6s %10s %12s %14s" rail side "x (um)" "peak (mA)" "1.25 x peak (mA)"]
+foreach net_name {VDD VSS} {
+    set currents [lmap tap [dict get $tap_currents $net_name] {lindex $tap 2}]
+    foreach tap [dict get $tap_currents $net_name] {
+        lassign $tap side x milliamps
+        puts $report [format "%-5s %-6s %10.2f %12.2f %14.2f" $net_name $side $x $milliamps [expr {$milliamps * $scale}]]
+    }
+    set total 0.0
+    foreach milliamps $currents {
+        set total [expr {$total + $milliamps}]
+    }
+    set mean [expr {$total / [llength $currents]}]
+    set busiest [tcl::mathfunc::max {*}$currents]
+    puts $report [format "%-5s %-6s %10s %12.2f %14.2f  busiest %.2f (%.2f x mean) at 1.25 x peak" $net_name mean "" \
+        $mean [expr {$mean * $scale}] [expr {$busiest * $scale}] [expr {$busiest / $mean}]]
 }
 puts $report "\ndrop maps   VDD_drop.png and VSS_drop.png, Metal1 at peak"
 
