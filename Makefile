@@ -7,7 +7,7 @@ DESIGN_JSON := $(if $(filter ogee_dfa,$(BLOCK)),design.json,designs/$(BLOCK).jso
 export BLOCK BUILD DESIGN_JSON
 THREADS ?= 6
 
-.PHONY: all ci signoff-front clean
+.PHONY: all ci signoff-front signoff-front-ogee_dfa6 clean
 
 all: place
 
@@ -18,7 +18,11 @@ include $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
 signoff-front:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_front_$(BLOCK)
 
-ci: signoff-front place check-floorplan early
+# the derivative's front checks
+signoff-front-ogee_dfa6:
+	signoff run signoff/ogee_dfa6.toml --only lock,design,bench --out build/signoff_front_ogee_dfa6
+
+ci: signoff-front signoff-front-ogee_dfa6 place check-floorplan early
 
 clean:
 	rm -rf build/*

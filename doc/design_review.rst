@@ -153,3 +153,81 @@ unless a row says otherwise.
      - ``+test=first_class``, in which four of the starts are followed in their packet by two class writes, one
        of which gives the stream's first byte a new class, and then by its first bytes, under the wait bound of
        row 2 and the reference model's record check
+
+Six-lane derivative
+===================
+
+The plan of the six-lane derivative ``ogee_dfa6`` was reviewed in the same way, with concrete cases worked through
+its budgets, floorplan, clock and grid. Rows 17 to 23 hold its findings, numbered 11 to 17 in that review and in
+the same order, of which rows 17 to 19 are serious. Figures in these rows are for six lanes, and results come
+from the first ogee_dfa6 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - From bank 0's pin edge to the far side of lane 5 the request and grant crossing is about 2.7 mm, where the
+       plan had 2.4 mm. In ``ogee_dfa`` the request registers of the farthest lane had only 0.24 to 0.33 ns of slack
+       before the ECO stage, and 0.5 mm more each way would use that up before the six-input arbiter adds its own delay.
+     - high
+     - The issue loop is budgeted at twice 2.7 mm and checked at the first placement. If it were short, each bank's
+       arbiter would move to the centre band in its bank's column.
+     - ``scripts/issue_paths.tcl``, whose table of the worst request and grant paths by bank and lane, with their
+       wire lengths, is in the run record of the first ogee_dfa6 placement (worst grant loop +0.169 ns, lane 1
+       through bank 0 with 1,752 um of wire, and every request path to the SRAM inputs at least +1.397 ns, so the
+       arbiters stay at the bank pin edges)
+   * - 18
+     - The skew of ``ogee_dfa`` at release 1.0, 0.588 ns, is the 0.25 ns SRAM clock lead plus 0.34 ns by which the
+       earliest SRAM clock pin arrived ahead of its aim. The derivative's tree is about 10% longer and has twelve SRAM
+       clock pins, so the same method reaches 0.6 ns or more.
+     - high
+     - Skew is budgeted at 0.5 ns as the lead plus the SRAM error plus the flop error. The ECO stage of
+       ``ogee_dfa6`` balances the SRAM clock pins on the extracted parasitics, with delay cells and a buffer ahead of
+       every pin that lands more than 50 ps before its aim.
+     - ``make clock-tree BLOCK=ogee_dfa6`` on the final layout, which prints the skew as SRAM lead, SRAM spread and
+       flop spread; the SRAM balance of the ECO stage, which measures the pins again after each round
+   * - 19
+     - The records of ``ogee_dfa`` choose the lane count nearest 31,000 logic cells. Six lanes give 37,052, which
+       that rule does not choose, so the derivative's size rests on no stated rule.
+     - medium
+     - Six lanes is stated as the definition of the derivative, and the specification's limit of 62,000 cells is
+       its ceiling.
+     - the derivative's row in the targets table of the README; run record "Lane count at first synthesis" (37,052
+       logic cells at six lanes; 43,951 cells with buffers in the first ogee_dfa6 build)
+   * - 20
+     - At about 73 mW of peak power, 1.25 times peak at 1.08 V over six taps a rail is 14.1 mA a tap on average. The
+       busiest tap of ``ogee_dfa`` carried 1.21 times the mean, so the derivative's busiest tap carries about 17 mA,
+       where the plan had 11 mA.
+     - low
+     - The plan gives 14.1 mA at the mean tap and about 17 mA at the busiest. The grid is that of ``ogee_dfa``,
+       with the macro straps over twelve SRAMs.
+     - IR report of ``make reports BLOCK=ogee_dfa6``, with the current of every tap
+   * - 21
+     - The trunk runs north to the band and then east, so it grows by half the growth of the outline in each
+       direction, about 180 um rather than the planned 150 um.
+     - low
+     - Corrected to about 190 um.
+     - ``make clock-tree BLOCK=ogee_dfa6`` (the trunk grew by 286 um to 1,902 um, because the offset class maps of
+       row 23 leave the band centre free and the branch point no longer steps west of the middle map)
+   * - 22
+     - Of the 9,121 ``core_clk`` flip-flops of ``ogee_dfa``, 1,121 lie outside the lanes. Six lanes of 1,600 then
+       give 10,721, about 1,530 a chain, fewer than the plan stated.
+     - low
+     - Corrected to about 1,530 a chain.
+     - ``make scan-shift BLOCK=ogee_dfa6`` on the final netlist (10,784 ``core_clk`` flip-flops at the first
+       ogee_dfa6 synthesis, about 1,541 a chain)
+   * - 23
+     - The floorplan script places the north and the south row of three class maps in the same three columns, so
+       each column blocks about 240 um of Metal1 to Metal4 across the band where the crossbar runs north to south.
+     - low
+     - The north map of each column moves west and the south map east by half a map width plus 10 um, and each
+       pair stands side by side 20 um apart.
+     - ``make check-floorplan BLOCK=ogee_dfa6``; global-route congestion in the run record of the first ogee_dfa6
+       placement (back to back, overflow remained after 50 extra iterations and the router began to drop the
+       non-default rules of clock nets; with the offset, none after 11)
