@@ -84,6 +84,12 @@ to_ns = "peak_window_end_ns"
 [decks]
 extra_rules = false
 
+# outline fixed at the first placement: die 2324.70 x 1549.80 um, 3:2 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3602815
+max = 3602825
+
 # hand-off views
 [[rebuilt]]
 committed = "views/ogee_dfa6.lef"
