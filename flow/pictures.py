@@ -281,10 +281,12 @@ def legend(canvas, entries, columns, size=14):
         texts = [text for _, _, _, text in entries[column * rows:(column + 1) * rows]]
         lefts.append(lefts[-1] + canvas.px(80) + max(canvas.text_width(text, size) for text in texts))
     top = die.yMin() - canvas.px(84)
+    # six rows fit in the margin at a closer pitch
+    pitch = 26 if rows <= 5 else 22
     for index, (fill, frame, line, text) in enumerate(entries):
         column, row = divmod(index, rows)
         x = lefts[column]
-        y = top - canvas.px(row * 26)
+        y = top - canvas.px(row * pitch)
         key = (fill, frame, line)
         if key not in swatches:
             swatches[key] = canvas.layer(fill, fill if line else frame, 1 if line else 2)
