@@ -68,8 +68,8 @@ reason = "the synchronized fabric reset also tells the core side of the report F
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_report_fifo.core_state[0]", "u_core.u_report_fifo.flush_ack", "u_core.u_report_fifo.read_gray", "u_core.u_report_fifo.read_pointer[3]", "u_core.u_report_fifo.write_gray", "u_core.u_report_fifo.write_pointer[3]"]
-reason = "report FIFO Gray pointers and the flush request and acknowledge, each into a two-flop synchronizer; synthesis merges the flush request into core_state[0] and each pointer's top Gray bit into its binary top bit"
+from = ["u_core.u_report_fifo.flush_req", "u_core.u_report_fifo.flush_ack", "u_core.u_report_fifo.read_gray", "u_core.u_report_fifo.write_gray"]
+reason = "report FIFO Gray pointers and the flush request and acknowledge, each into a two-flop synchronizer; at six lanes synthesis keeps every one of these registers under its own name"
 
 [[crossing]]
 scheme = "qualified"
