@@ -139,12 +139,12 @@ puts $script [list proc port_figures {} [info body port_figures]]
 puts $script [format {
 if {[catch {read_liberty %s} message]} { puts "cannot read the model: $message"; exit 1 }
 read_verilog %s
-link_design ${block_name}_model
+link_design %s_model
 read_sdc %s
 set figures [open %s w]
 dict for {key value} [port_figures] { puts $figures "[join $key] $value" }
 close $figures
-} [list $model] $out/wrapper.v $out/constraints.sdc $out/model_figures.txt]
+} [list $model] $out/wrapper.v $block_name $out/constraints.sdc $out/model_figures.txt]
 close $script
 file delete -force $out/model_figures.txt
 if {[catch {exec sta -no_init -exit $out/model.tcl > $out/model.log 2>@1} message]} {
