@@ -6,6 +6,9 @@ Ogee-DFA integration notes
 streams and configuration packets on a 64-bit AXI4-Stream slave port on ``core_clk`` (115 MHz) and returns match,
 acknowledgement and error records on a 64-bit AXI4-Stream master port on ``fabric_clk`` (100 MHz), which is
 asynchronous to it. Function, ports and resets are specified in the Ogee-DFA specification and the Ogee-DFA interface.
+The same RTL at six lanes is delivered as ``ogee_dfa6``, a block of its own with the same ports, clocks, modes, port
+budgets, resets and scan plan. Its views, pins, taps and clock figures are given under Six-lane derivative
+``ogee_dfa6``, and the figures in the other sections are those of ``ogee_dfa``.
 
 The block has five lanes and ten SRAM macros of the kit, 30,873 logic cells at synthesis (sign-off size check) and
 9,211 scan flip-flops. The die is 2,131.92 by 1,421.28 um (3.03 mm2) and the core 2,108.64 by 1,398.60 um, filled to
@@ -13,9 +16,10 @@ The block has five lanes and ten SRAM macros of the kit, 30,873 logic cells at s
 three corners, a LEF abstract, a Liberty timing model per corner, constraints per mode, and IR drop and
 electromigration reports at the peak workload.
 
-Figures in these notes were measured on the release 1.0 build (commit f8136f5), the layout rebuilt from the floorplan as recorded in the
-run record "Rebuilt layout: estimates fitted to extraction, trunk held through the ECO route", and each names the make
-target or run it comes from. They are measured again whenever the layout is rebuilt.
+Figures of ``ogee_dfa`` in these notes were measured on the release 1.0 build (commit f8136f5), the layout rebuilt
+from the floorplan as recorded in the run record "Rebuilt layout: estimates fitted to extraction, trunk held through
+the ECO route", and each names the make target or run it comes from. They are measured again whenever the layout is
+rebuilt.
 
 Hand-off views
 ==============
@@ -365,6 +369,130 @@ The requirements name about 31,000 cells and twelve SRAM macros at the planned s
 after the first synthesis. Five lanes came nearest 31,000 cells (run record "Lane count at first synthesis"), so the
 block has ten macros and serves streams 0 to 19. Beats on streams 20 to 31 are accepted, dropped and reported as
 errors.
+
+Six-lane derivative ``ogee_dfa6``
+=================================
+
+``ogee_dfa6`` holds six lanes, six transition banks and six class maps. It serves stream IDs 0 to 23, and beats on
+streams 24 to 31 are accepted, dropped and reported as errors with code 0x0001. The LEF macro, the GDS top cell, the
+Liberty cell and the netlist module are named ``ogee_dfa6``, so a chip can hold either block. The instance and net
+names that come from the RTL start with ``u_core.`` (for example ``u_core.gen_bank[0].u_bank.u_sram``). The figures
+below are those of the first ogee_dfa6 build and of the views committed from it.
+
+``make views BLOCK=ogee_dfa6`` writes the twelve views into ``build/ogee_dfa6/views/`` with the block's name in place
+of ``ogee_dfa`` (``ogee_dfa6.gds``, ``ogee_dfa6.v``, ``ogee_dfa6.lef``, ``ogee_dfa6_<corner>.spef``,
+``ogee_dfa6_<corner>.lib`` and ``ogee_dfa6_<mode>.sdc``). ``make reports BLOCK=ogee_dfa6`` writes the IR and EM
+reports into ``build/ogee_dfa6/reports/``, and ``make handoff BLOCK=ogee_dfa6`` collects both into
+``build/ogee_dfa6/handoff/`` with ``COMMIT`` and ``SHA1SUMS``. The LEF, the Liberty models and the SDC files of
+``ogee_dfa6`` are committed under ``views/`` beside those of ``ogee_dfa``, and its sign-off run fails when they differ
+from the build. The SDC files carry the budgets, clocks, uncertainties and derate of ``ogee_dfa`` and differ only in
+the design name and the reference pins, which lie under ``u_core.``.
+
+.. list-table:: Differences from ``ogee_dfa`` (release 1.0 build and first ogee_dfa6 build)
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Item
+     - ``ogee_dfa``
+     - ``ogee_dfa6``
+   * - lanes and streams
+     - 5, streams 0 to 19
+     - 6, streams 0 to 23
+   * - die
+     - 2,131.92 by 1,421.28 um (3.03 mm2)
+     - 2,324.70 by 1,549.80 um (3.60 mm2)
+   * - core
+     - 2,108.64 by 1,398.60 um
+     - 2,301.60 by 1,527.12 um
+   * - transition banks (``RM_IHPSG13_1P_512x32_c2_bm_bist``)
+     - 5, three on the north edge and two on the south edge
+     - 6, three on the north edge and three on the south edge
+   * - class maps (``RM_IHPSG13_1P_256x16_c2_bm_bist``)
+     - 5, on the centre line of the band
+     - 6, in two rows on the band, lanes 0 to 2 in the north row and 3 to 5 in the south row
+   * - scan flip-flops
+     - 9,211
+     - 10,874
+   * - ``core_clk`` sinks
+     - 9,121 flip-flops, 10 SRAM clock pins
+     - 10,784 flip-flops, 12 SRAM clock pins
+   * - SRAM clock pins in the ECO stage
+     - no delay added
+     - delayed towards their aim on the extracted parasitics
+   * - peak power, static drop and current at the peak workload
+     - as given under Power, IR drop and electromigration
+     - 74.03 mW at peak (SRAMs 28.37 mW); drop 0.56% on VDD and 0.52% on VSS at peak, 0.70% and 0.65% at 1.25 x
+       peak; 14.28 mA a tap on average and 16.95 mA at the busiest at 1.25 x peak; supply EM at most 36.3% of the
+       DC limit (``make reports BLOCK=ogee_dfa6`` at commit 00064bf, first ogee_dfa6 build)
+
+The pins keep the edges, layers, sizes and pitches of ``ogee_dfa``, and the abstract obstructs Metal1 to TopMetal1 in
+the same way. Their places differ, so they must be taken from ``views/ogee_dfa6.lef``. On the west and east edges
+the control, clock and reset pins lie among the data bits, with ``fabric_clk`` at y = 747.50 to 747.70 and
+``fabric_rst_n`` at y = 775.22 to 775.42.
+
+.. table:: Signal pins of ``ogee_dfa6``
+
+   =====================================================  =====  ======  ===============================================
+   Ports                                                  Edge   Layer   Place (um)
+   =====================================================  =====  ======  ===============================================
+   ``s_axis_*``                                           west   Metal3  y = 741.62 to 809.02
+   ``fabric_clk``, ``fabric_rst_n``, ``m_axis_*``         east   Metal3  y = 746.66 to 803.14
+   ``core_clk``                                           south  Metal2  x = 23.32 to 23.72, at the southwest corner
+   ``core_rst_n``                                         south  Metal2  x = 35.32 to 35.72
+   ``scan_in[7:0]``                                       south  Metal2  x = 613.34 to 620.26
+   ``scan_en``, ``test_mode``, ``scan_out[7:0]``          south  Metal2  x = 934.94 to 943.78, in this order from
+                                                                         west to east
+   =====================================================  =====  ======  ===============================================
+
+``VDD`` and ``VSS`` have six TopMetal1 pins each, sized and paired as in ``ogee_dfa`` and centred on W/6, W/2 and 5W/6
+of the derivative's die width. The north pins lie at y = 1,539.80 to 1,549.80 and the south pins at y = 0 to 10.
+
+.. table:: Supply taps of ``ogee_dfa6``, on both the north and the south edge (x in um)
+
+   =======  ====================  ====================  ====================
+   Rail     W/6 (387.45)          W/2 (1,162.35)        5W/6 (1,937.25)
+   =======  ====================  ====================  ====================
+   ``VDD``  373.45 to 385.45      1,148.35 to 1,160.35  1,923.25 to 1,935.25
+   ``VSS``  389.45 to 401.45      1,164.35 to 1,176.35  1,939.25 to 1,951.25
+   =======  ====================  ====================  ====================
+
+``core_clk`` enters at the same pin as in ``ogee_dfa``. Its trunk runs north to the middle of the band and east to
+the centre of the band, where it first branches, with four trunk buffers and 1,902 um of trunk. The SRAM clock pins
+are aimed 0.25 ns before the latest flip-flop. The ECO stage measures them again on the extracted parasitics, and
+every pin that lands more than 50 ps before its aim gets a buffer and as many delay cells as bring it nearest the aim.
+
+.. list-table:: Clock figures of the first ogee_dfa6 build
+   :header-rows: 1
+   :widths: 40 22 10 28
+
+   * - Figure
+     - Value
+     - Limit
+     - Source
+   * - ``core_clk`` insertion delay, slow corner, over every sink
+     - 2.429 ns
+     - 3.0 ns
+     - ``make clock-tree``
+   * - ``core_clk`` skew over every sink, slow corner
+     - 0.431 ns
+     - 0.6 ns
+     - ``make clock-tree``
+   * - ``core_clk`` arrival at the flip-flops and at the SRAM clock pins, slow corner
+     - 1.998 to 2.429 ns, 2.171 to 2.315 ns
+     -
+     - ``make clock-tree``
+   * - ``core_clk`` clock tree path in the models, maximum and minimum (rise)
+     - slow 2.457 and 2.026 ns, typical 1.556 and 1.311 ns, fast 1.064 and 0.913 ns
+     -
+     - ``ogee_dfa6_*.lib``
+   * - ``fabric_clk`` clock tree path in the models, maximum and minimum (rise)
+     - slow 0.789 and 0.711 ns, typical 0.501 and 0.450 ns, fast 0.341 and 0.312 ns
+     -
+     - ``ogee_dfa6_*.lib``
+
+After the ECO stage the first ogee_dfa6 build has +0.077 ns of setup slack at the slow corner and +0.051 ns of hold
+slack at the fast corner. As for ``ogee_dfa``, the models carry no arcs on the test ports and no reset bounds, and the
+SDC views apply to the netlist with its SPEF.
 
 Open items
 ==========

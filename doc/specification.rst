@@ -841,3 +841,222 @@ write never ends a packet, and a transition write or stream start always does. T
 buffer, the merge, the report FIFO and the resets, which the bench covers. The crossbar model has no pipeline stages
 beyond the bank and return registers, and its write comes from a lane that has stopped with no read in flight. Bounds
 are proven only at two streams a lane and two lanes.
+
+Six-lane derivative ``ogee_dfa6``
+=================================
+
+``ogee_dfa6`` is the same RTL built at six lanes as a block of its own, with six lane engines, six class maps, six
+transition banks and a six-by-six bank crossbar, so it holds twelve SRAM macros. Its top module holds one instance
+``u_core`` of ``ogee_dfa`` with ``NUM_LANES`` = 6, and every netlist name of the derivative therefore starts with
+``u_core.``. Function, ports, clocks, modes, resets, port budgets, pin edges, the scan plan and every limit are those
+given above for ``ogee_dfa``, read with six lanes. Streams 0 to 23 have a lane, and beats for stream IDs 24 to 31 are
+accepted, dropped and reported with error code 0x0001. ``ogee_dfa`` stays as released and can still be built.
+
+Six lanes is the definition of the derivative, not the outcome of the sizing rule, which chose five lanes for
+``ogee_dfa`` as nearest to 31,000 logic cells. The run record "Lane count at first synthesis" counted 37,052 logic
+cells at six lanes, buffers and tie cells left out, and the specification's cell limit of 62,000 is the derivative's
+ceiling. The first ogee_dfa6 build synthesized to 43,951 cells with the synthesis buffers, 1.480 mm2 with the macros.
+Its random-table bench run (``+test=random``) gave 627 bytes per lane per 1000 cycles, against the specification's
+600.
+
+.. list-table:: Files and build of the derivative
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - ``ogee_dfa6``
+   * - top module
+     - ``rtl/ogee_dfa6.v``
+   * - design description
+     - ``designs/ogee_dfa6.json``, which gives the testbench the define ``OGEE_DFA6`` so that it instantiates
+       ``ogee_dfa6``; the testbench overrides no parameter
+   * - sign-off configuration
+     - ``signoff/ogee_dfa6.toml``, which includes the specification's limits in ``signoff/ogee_dfa6.limits.toml``
+   * - build folder
+     - ``build/ogee_dfa6``
+   * - make targets
+     - every target with ``BLOCK=ogee_dfa6`` (the default is ``BLOCK=ogee_dfa``)
+
+Outline
+-------
+
+The floorplan script derives the outline from the synthesized netlist by the rule given in Floorplan and clocking.
+The figures are those of the first ogee_dfa6 build.
+
+.. list-table:: Outline at six lanes
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Item
+     - Area
+   * - standard cells after synthesis, buffers removed, one tie cell for each tied pin
+     - 855,112 um2
+   * - scan growth of 10,874 flip-flops
+     - 157,838 um2
+   * - reserve, 20% of the cells with scan growth
+     - 202,591 um2
+   * - standard cells planned
+     - 1,215,541 um2
+   * - six transition banks (416.64 x 191.34 um) and six class maps (236.8 x 118.78 um)
+     - 647,082 um2
+   * - core needed at 53%: (1,215,541 + 647,082) um2 / 0.53
+     - 3,514,383 um2
+   * - core as placed, 2,301.60 x 1,527.12 um
+     - 3,514,819 um2
+
+The die is 2,324.70 x 1,549.80 um (3,602,820 um2), exactly 3:2 in steps of two rows, with the core inset by three
+rows at the top and bottom and by 24 sites at the sides. ``ogee_dfa`` measures 2,131.92 x 1,421.28 um.
+
+Macros and pins
+---------------
+
+Three transition banks stand flush with the top of the core (R0, pins facing south) and three flush with the bottom
+(MX, pins facing north). Each is centred on one of the columns at W/6, W/2 and 5W/6 of the core width, and the
+westernmost south bank is kept at least 100 um from the southwest corner for the clock entry. The channels between
+banks are 350.88 um, and every corner keeps more than 170 um.
+
+The class maps of lanes 0 to 2 form the north row (MX, pins up into their lanes) and those of lanes 3 to 5 the south
+row (R0, pins down). The rows stand four rows apart about the band's centre line (y = 774.90 um). Both rows have
+three maps in the same columns, and a pair standing back to back would block Metal1 to Metal4 for about 240 um across
+the band, which the crossbar crosses north to south. The north map of each column is therefore moved west and the
+south map east by half a map width plus 10 um (128.4 um), and the two stand side by side 20 um apart. With the pairs
+back to back, the global route of the first ogee_dfa6 build did not clear its overflow in 50 extra iterations. With
+the offset it cleared after 11 extra iterations, at 43.77% usage on Metal2, 47.67% on Metal3, 15.63% on Metal4 and
+14.92% on Metal5.
+
+.. list-table:: Macros at the first ogee_dfa6 placement (lower left corner, um)
+   :header-rows: 1
+   :widths: 34 14 30 22
+
+   * - Macros
+     - Orientation
+     - x
+     - y
+   * - banks 0, 1 and 2
+     - R0
+     - 187.14, 954.66, 1,721.70
+     - 1,347.12
+   * - banks 3, 4 and 5
+     - MX
+     - 187.14, 954.66, 1,721.70
+     - 11.34
+   * - class maps of lanes 0, 1 and 2
+     - MX
+     - 148.74, 915.78, 1,683.30
+     - 782.46
+   * - class maps of lanes 3, 4 and 5
+     - R0
+     - 405.54, 1,172.58, 1,940.10
+     - 648.56
+
+The pins keep the edges and rules of ``ogee_dfa``. The ingress and report pins lie within y = 212.68 to 1,337.12 um,
+and the scan and test pins within x = 613.78 to 944.66 um, the channel between the first two south banks.
+
+Timing budget
+-------------
+
+The longest request and grant crossing, from a bank's pin edge to the far side of the farthest lane, grows to about
+2.7 mm (bank 0 to lane 5), and the arbiter and the forward multiplexer take six inputs. The issue loop is budgeted at
+twice 2.7 mm and checked at the first placement with ``scripts/issue_paths.tcl``, which lists the worst request and
+grant path of every bank and lane pair with its wire length. Had the loop been short, each bank's arbiter would have
+moved to the centre band in its bank's column. Every path of the loop has positive slack at the first placement, before any timing
+repair, so the arbiters stay at the bank pin edges.
+
+.. list-table:: Issue paths at the first ogee_dfa6 placement (slow corner, placement estimates, before timing repair)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Lane and bank
+     - Wire
+     - Slack
+   * - grant loop, worst
+     - lane 1, bank 0
+     - 1,752 um
+     - +0.169 ns
+   * - grant loop, next
+     - lane 4, bank 3
+     - 1,562 um
+     - +0.173 ns
+   * - request to the SRAM inputs, worst
+     - lane 0, bank 2
+     - 3,448 um
+     - +1.397 ns
+
+Clocking and skew
+-----------------
+
+``core_clk`` enters at the southwest corner as in ``ogee_dfa``. The trunk runs north to the middle of the band and
+then east to the branch point, at twice minimum width and spacing up to the first branch. The offset class maps leave
+the middle of the band free, so the branch point sits at its centre (1,162.32, 774.90 um) instead of stepping west of
+the middle map. The first ogee_dfa6 build has four trunk buffers and 1,902 um of trunk to the branch point, against
+three buffers and 1,616 um in ``ogee_dfa``. At the clock tree stage (placement estimates) it reached an insertion
+delay of 2.697 ns with 0.467 ns of skew, and at global route 2.580 ns with 0.497 ns.
+
+The limits are unchanged, 3.0 ns of insertion and 0.6 ns of skew over every ``core_clk`` sink. The skew is planned at
+0.5 ns in three parts. The SRAM clock pins are aimed 0.25 ns before the latest flip-flop, which shortens the bank
+read path and eases the SRAM input hold.
+
+.. list-table:: Skew budget at the slow corner
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Part
+     - Meaning
+     - Budget
+   * - SRAM clock lead
+     - aim of every SRAM clock pin ahead of the latest flip-flop
+     - 0.25 ns
+   * - SRAM error
+     - spread of the SRAM clock arrivals about their aim
+     - 0.25 ns for both errors
+   * - flop error
+     - flip-flop arrivals later than the tree's aim
+     - 0.25 ns for both errors
+   * - skew
+     - over every ``core_clk`` sink, SRAM clock pins included
+     - 0.5 ns planned, 0.6 ns limit
+
+The clock tree check (``make clock-tree``) prints the skew in parts: the SRAM lead (latest flip-flop minus latest
+SRAM clock pin), the SRAM spread (latest minus earliest SRAM clock pin) and the flop spread (latest minus earliest
+flip-flop). With a flip-flop as the latest sink and an SRAM clock pin as the earliest, as intended, the skew is the
+lead plus the SRAM spread, and the flop spread sets it only where it is larger.
+
+The tree sets the lead on placement estimates. For ``ogee_dfa6`` the ECO stage measures every SRAM clock pin again on
+the extracted parasitics. A pin that lands more than 50 ps before its aim gets an sg13g2_buf_4 (taken as 0.14 ns) and
+as many sg13g2_dlygate4sd1_1 delay cells (taken as 0.24 ns each) as bring it nearest its aim, and the next extraction
+measures it again. The ECO stage applies this to ``ogee_dfa6`` only, and ``ogee_dfa`` is built as released,
+without it.
+
+Power grid and taps
+-------------------
+
+The grid follows the rules given in Power grid, with the trunks and taps at the same fractions of the derivative's
+die width and the Metal5 macro grid over all twelve SRAMs. The limits at the peak workload are unchanged. Peak power
+is planned at about 73 mW (60.4 mW for ``ogee_dfa`` at release 1.0), which at 1.25 times peak and 1.08 V is 84.5 mA a
+rail. The busiest tap is taken at 1.21 times the mean, the ratio that the IR report gives for the busiest
+tap of ``ogee_dfa`` on the release 1.0 layout.
+
+.. list-table:: Peak power, and current per tap at 1.25 x peak with six taps a rail
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Measured by ``make reports BLOCK=ogee_dfa6``, first ogee_dfa6 build
+   * - peak power (``+test=peak``)
+     - about 73 mW
+     - 74.03 mW, of which the SRAMs 28.37 mW
+   * - mean tap current
+     - 14.1 mA
+     - 14.28 mA on either rail
+   * - busiest tap current
+     - about 17 mA
+     - 16.95 mA, the middle north VDD tap (1.19 x the mean)
+
+Scan
+----
+
+The eight chains are those of ``ogee_dfa``, with chain 7 on ``fabric_clk``. Chains 0 to 6 were planned at 10,721
+``core_clk`` flip-flops, about 1,530 a chain. The first ogee_dfa6 build has 10,874 flip-flops at synthesis, of
+which 90 are on ``fabric_clk``, so chains 0 to 6 hold about 1,541 each.

@@ -15,3 +15,19 @@ ogee_dfa,setup_slack_ns,0.10318
 ogee_dfa,synth_cells,33791
 ogee_dfa,timed_endpoints,57298
 ogee_dfa,wire_length_um,3.0389e+06
+ogee_dfa6,bench_peak_window_end_ns,85686
+ogee_dfa6,bench_peak_window_start_ns,50067.2
+ogee_dfa6,bench_random_bytes_per_lane_kcycle,627
+ogee_dfa6,cell_area_um2,1.21632e+06
+ogee_dfa6,core_area_um2,3.51482e+06
+ogee_dfa6,die_area_um2,3.60282e+06
+ogee_dfa6,excepted_endpoints,8580
+ogee_dfa6,exceptions,27
+ogee_dfa6,hold_slack_ns,0.050871
+ogee_dfa6,max_delays_ns,58.695
+ogee_dfa6,period_ns,8.695
+ogee_dfa6,power_mw,74.2484
+ogee_dfa6,setup_slack_ns,0.077486
+ogee_dfa6,synth_cells,43939
+ogee_dfa6,timed_endpoints,67590
+ogee_dfa6,wire_length_um,3.82752e+06
