@@ -149,3 +149,43 @@ area with macros, and utilization is over the core.
      - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
      - 1,016,681, 52.8%
      - Rebuilt layout
+   * - ``ogee_dfa6``, class maps back to back, trial global route
+     - 353453f and the changes of 8767587
+     - global route, stopped
+     - not reached (placement +0.20)
+     - not reached
+     - not repaired
+     - not cleared after 50 extra iterations
+     - n/a
+     - die 2324.70 x 1549.80, 48.5% placed
+     - First ogee_dfa6 placement
+   * - ``ogee_dfa6``, class maps side by side, trial global route
+     - 353453f and the changes of 8767587
+     - global route
+     - +0.180 (-0.338 before repair)
+     - 0
+     - +0.080 fast
+     - 0, after 11 extra iterations
+     - n/a
+     - die 2324.70 x 1549.80, 49% placed
+     - First ogee_dfa6 placement
+   * - ``ogee_dfa6``, first build, ECO in three rounds
+     - 8767587 (views at 11d2e3a)
+     - sign-off, SIGNOFF FAIL (``crossings``; ``signoff`` stopped by the out-of-memory killer)
+     - +0.077 (detailed route -0.150)
+     - 0
+     - +0.051 fast, +0.116 slow
+     - 0
+     - 0 router markers
+     - 1,216,316 cells, 53.0%
+     - First ogee_dfa6 build
+   * - ``ogee_dfa6``, first build, second sign-off run
+     - f8b9238 (crossing entry and model check corrected)
+     - sign-off, SIGNOFF PASS, every own check passes
+     - +0.077 (func and capture, slow, extracted)
+     - 0
+     - +0.051 fast, +0.116 slow
+     - 0
+     - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
+     - 1,216,316, 53.0%
+     - First ogee_dfa6 build
