@@ -1028,6 +1028,10 @@ as many sg13g2_dlygate4sd1_1 delay cells (taken as 0.24 ns each) as bring it nea
 measures it again. The ECO stage applies this to ``ogee_dfa6`` only, and ``ogee_dfa`` is built as released,
 without it.
 
+On the first ogee_dfa6 build nine SRAM clock pins were 0.087 to 0.261 ns early on the routed database, and after
+three ECO rounds none is more than 50 ps early. The clock-tree check then reads 2.429 ns of insertion and 0.431 ns of
+skew: an SRAM lead of 0.115 ns, an SRAM spread of 0.144 ns and a flop spread of 0.431 ns, which sets the skew.
+
 Power grid and taps
 -------------------
 
