@@ -1,0 +1,32 @@
+Extra KLayout DRC rules
+=======================
+
+A sign-off run of a design of over 10,000 cells leaves out the kit's extra KLayout rules (``[decks] extra_rules =
+false``). They were run once on each block's final GDS, by the ``drc`` check of a copy of the block's sign-off
+configuration with ``extra_rules = true``, each in a folder of its own::
+
+    signoff run COPY_OF_signoff/BLOCK.toml --only drc --out OWN_FOLDER
+
+The copies differ from the committed configurations only in that key and in the paths of ``[files]``, which point
+to the build named below. The check first holds the GDS to the database and then runs the main, front-end,
+back-end, well and extra decks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - GDS
+     - Rules
+     - Markers
+     - Wall time
+   * - ``ogee_dfa``
+     - release 1.0 build (commit f8136f5, the release run's ``build/ogee_dfa/final.gds``)
+     - 862
+     - 0 (``drc`` 3 of 3 items pass; 0 shapes missing from the GDS, 0 cells differ)
+     - 97 min
+   * - ``ogee_dfa6``
+     - first ogee_dfa6 build (flow at commit 8767587), the GDS that the release 1.1 run rebuilt with the same figures
+     - 862
+     - not finished when this was written: the main, front-end, back-end, well and five of the six extra decks
+       had ended with 0 markers
+     - over 170 min, run at low priority beside the release runs
