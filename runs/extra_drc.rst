@@ -25,8 +25,10 @@ back-end, well and extra decks.
      - 0 (``drc`` 3 of 3 items pass; 0 shapes missing from the GDS, 0 cells differ)
      - 97 min
    * - ``ogee_dfa6``
-     - first ogee_dfa6 build (flow at commit 8767587), the GDS that the release 1.1 run rebuilt with the same figures
+     - first ogee_dfa6 build (flow at commit 8767587), whose figures the release 1.1 run repeated
      - 862
-     - not finished when this was written: the main, front-end, back-end, well and five of the six extra decks
-       had ended with 0 markers
-     - over 170 min, run at low priority beside the release runs
+     - 0 (``drc`` 3 of 3 items pass; 0 shapes missing from the GDS, 0 cells differ)
+     - 177 min, at low priority beside the release runs
+
+No marker was found, so nothing needed a fix. The SRAM macros are black boxes here as in every ``drc`` run, and metal
+density was not checked.

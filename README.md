@@ -24,7 +24,7 @@ just built) and `goals` (the die area of 3,030,055 um2 inside the outline goal);
 nothing to judge. Every own check passed in the same call. `signoff/pending` is empty. The tool notes what it
 left out: the kit's extra KLayout DRC rules are not run (`[decks] extra_rules = false`, which the tool takes for a
 design of over 10,000 cells), metal density is not checked, and the SRAMs are black boxes in DRC and LVS. The
-extra rules were run once on the release 1.0 GDS with their own configuration copy: 862 rules, 0 markers
+extra rules were run once on each block's GDS with their own configuration copy: 862 rules, 0 markers on both
 (`runs/extra_drc.rst`).
 
 **Release 1.0 is commit f8136f5.** A clean clone with an empty `build/` ran one uninterrupted
@@ -39,8 +39,10 @@ is `runs/release_1_0.rst`.
 From a clean clone with an empty `build/`, one uninterrupted `make signoff THREADS=6 SIGNOFF_ARGS="-j 6"` for
 each block gave SIGNOFF PASS with 32 checks passing (`record` 18 of 18, `faults` 8 of 8) and every own check
 passing: `ogee_dfa` in 95 minutes, with the same figures as release 1.0, and `ogee_dfa6` in 122 minutes, with the
-same figures as its development build. `signoff run --release` then passed for each block (32 checks, `faults` 9 of 9 with the release-only EM
-fault), and `make handoff` built each block's hand-off. The record is `runs/release_1_1.rst`.
+same figures as its development build. `signoff run --release` then passed for each block (32 checks, `faults`
+9 of 9 with the release-only EM fault), and `make handoff` built each block's hand-off. Each clone was
+fast-forwarded while its flow ran, through commits that change no input of a flow stage; the record is
+`runs/release_1_1.rst`.
 
 The rebuild changed three things, recorded in `runs/rebuilt_layout.rst`:
 
@@ -169,7 +171,7 @@ Closure, by cause (records `runs/ogee_dfa6_first_placement.rst` and `runs/ogee_d
 | placed cells, with fill, taps and buffers | | 62,526 | signoff |
 | throughput, `+test=random` | >= 600 bytes per lane per 1000 cycles | 627 | signoff `bench` |
 | DRC, LVS, routing opens and rules | 0 | 0 markers, LVS clean, 0 router markers, 0 antennas | signoff |
-| extra KLayout DRC rules, once | 0 | not finished when this was written | `runs/extra_drc.rst` |
+| extra KLayout DRC rules, once | 0 | 862 rules, 0 markers | `runs/extra_drc.rst` |
 | coverage, lines / branches | >= 90% | 99.5% / 97.9% | signoff |
 | mutants, all / control | >= 85% / 70% | 96.7% / 85.0% | signoff |
 | scan chains | 8, no domain crossing | 7 x 1,540 to 1,541 on `core_clk`, 90 on `fabric_clk`, all shift | `make scan-shift` |
