@@ -40,3 +40,7 @@ lane. A lane costs about 6,200 logic cells and 1,600 flip-flops here, more than 
 because every register without an asynchronous reset maps to ``sg13g2_dfrbpq_1`` with its reset tied,
 and the synchronous resets and clock-gated storage add logic in front of each flip-flop. No function
 was added or removed to reach the count.
+
+The six-lane derivative ``ogee_dfa6`` does not follow this rule: six lanes is its definition, and the
+specification's limit of 62,000 cells is its ceiling. Its own first synthesis counted 37,307 logic cells in the
+sign-off size check (43,939 cells with the synthesis buffers).

@@ -132,6 +132,9 @@ it.
 
 ![ogee_dfa6 final layout, standard cells coloured by unit: three transition banks on each long edge, two offset rows of class maps on the band](doc/ogee_dfa6_layout.png)
 
+The picture and `doc/ogee_dfa6_clock_tree.png` are drawn by `make pictures BLOCK=ogee_dfa6` from the first
+ogee_dfa6 build.
+
 **`ogee_dfa6` is signed off.** `make signoff BLOCK=ogee_dfa6` on the first ogee_dfa6 build (flow at commit
 8767587, views and outline goal committed at 11d2e3a) ended with SIGNOFF PASS: 31 checks pass, among them `faults`
 (8 of 8 planted faults caught, each planted from this block's own build), `rebuilt` and `goals` (die area
