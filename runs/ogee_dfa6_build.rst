@@ -96,3 +96,39 @@ The second ``make signoff BLOCK=ogee_dfa6 SIGNOFF_ARGS="-j 4 --record"`` on the 
      - 53.0% against the outline's 53%
    * - ``model-check``
      - every port arc within 5 ps at slow, typical and fast (worst 0.6 ps)
+
+Wire-length limit in placement repair
+-------------------------------------
+
+Fitted estimates and a 0.2 ns repair margin at global route were already in the flow, and the detailed route still
+read -0.150 ns before the ECO stage. A third attempt on the aim of 0.1 ns from met limited every net in the
+placement's ``repair_design`` to 400 um of wire (``-max_wire_length 400``), in a scratch copy of the placement script
+run on this build's power-grid database at commit 330e132 with 12 threads. The rest of the flow was unchanged, and
+the ECO stage was stopped after its first extraction.
+
+.. list-table:: Slow corner, the same floorplan
+   :header-rows: 1
+
+   * - Placement repair
+     - Buffers inserted by the repair
+     - Global route, before and after its repair (ns)
+     - Detailed route, extracted (ns)
+     - TNS (ns)
+     - Utilization after the route
+   * - default (1,897 um limit)
+     - 87 in 78 nets
+     - -0.338, +0.180
+     - -0.150
+     - -1.561
+     - 53%
+   * - 400 um limit
+     - 1,851 in 1,233 nets
+     - -1.639, +0.015
+     - -0.240
+     - -2.356
+     - 54%
+
+The buffers on every net over 400 um added 32,000 um2 and a stage of delay to most crossbar paths, which the repair at
+global route did not win back, and the endpoints that lose most to coupling after the detailed route remain. The
+limit was not taken into the flow. All three attempts miss the aim, which stands in ``signoff/pending`` as the
+project's own row ``pre_eco_route_slack``; the ECO stage closes setup on both blocks.

@@ -189,3 +189,13 @@ area with macros, and utilization is over the core.
      - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
      - 1,216,316, 53.0%
      - First ogee_dfa6 build
+   * - ``ogee_dfa6``, trial with a 400 um wire-length limit in placement repair
+     - 330e132 (scratch placement script)
+     - detailed route, first extraction
+     - -0.240 (global route +0.015, -1.639 before repair)
+     - -2.356
+     - +0.058 fast
+     - 0
+     - 0 router markers
+     - 1,892,426 with macros, 54%
+     - First ogee_dfa6 build

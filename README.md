@@ -21,7 +21,8 @@ The design is **signed off** on a rebuilt layout. `make signoff` on the build of
 floorplan on, ends with SIGNOFF PASS: 32 checks pass, among them `faults` (8 of 8 planted faults caught),
 `record` (18 of 18 figures within 2% of `runs/signoff.csv`), `rebuilt` (the committed views equal the views
 just built) and `goals` (the die area of 3,030,055 um2 inside the outline goal); `frozen` and `levels` have
-nothing to judge. Every own check passed in the same call. `signoff/pending` is empty. The tool notes what it
+nothing to judge. Every own check passed in the same call. `signoff/pending` holds only the project's own row
+`pre_eco_route_slack` (below), under which no check of the command fails. The tool notes what it
 left out: the kit's extra KLayout DRC rules are not run (`[decks] extra_rules = false`, which the tool takes for a
 design of over 10,000 cells), metal density is not checked, and the SRAMs are black boxes in DRC and LVS. The
 extra rules were run once on each block's GDS with their own configuration copy: 862 rules, 0 markers on both
@@ -69,9 +70,10 @@ across a hierarchy is needed.
 Open items and known weaknesses, for both blocks unless named:
 
 - The detailed route before the ECO stage misses the aim of 0.1 ns from met: `ogee_dfa` by 0.2 ns (-0.298 ns)
-  and `ogee_dfa6` by 0.05 ns (-0.150 ns), from coupling on long Metal5 nets driven by the smallest cells. Fitted
-  estimates and a 0.2 ns repair margin at global route were tried; a wire-length limit in placement repair was
-  not. The ECO stage closes both.
+  and `ogee_dfa6` by 0.05 ns (-0.150 ns), from coupling on long Metal5 nets driven by the smallest cells. Three
+  attempts missed it: fitted estimates, a 0.2 ns repair margin at global route, and a 400 um wire-length limit in
+  placement repair, which gave -0.240 ns on `ogee_dfa6` (`runs/ogee_dfa6_build.rst`). It stands in
+  `signoff/pending` as the project's own row `pre_eco_route_slack`; the ECO stage closes both blocks.
 - The router's dropping of trunk segments is worked round by restoring the saved wires in every ECO round; its
   cause inside the router was not found.
 - The EM check reads the technology LEF's single cut value as current per cut, as the kit's SG13G2 Process
@@ -151,7 +153,7 @@ Closure, by cause (records `runs/ogee_dfa6_first_placement.rst` and `runs/ogee_d
   each pin more than 50 ps before its aim). Skew is 0.431 ns: SRAM lead 0.115 ns, SRAM spread 0.144 ns, flop
   spread 0.431 ns, so the flops set it.
 - Setup: the detailed route reached -0.150 ns at slow before the ECO stage, 0.05 ns short of the aim of 0.1 ns from
-  met; three ECO rounds close it to +0.077 ns.
+  met (a 400 um wire-length limit in placement repair made it -0.240 ns); three ECO rounds close it to +0.077 ns.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
