@@ -76,3 +76,9 @@ driver = "sg13g2_buf_4"
 figure = "bench_random_bytes_per_lane_kcycle"
 min = 600
 
+
+# outline fixed at the first placement: die 2324.70 x 1549.80 um, 3:2 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3602815
+max = 3602825

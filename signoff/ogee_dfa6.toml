@@ -84,12 +84,6 @@ to_ns = "peak_window_end_ns"
 [decks]
 extra_rules = false
 
-# outline fixed at the first placement: die 2324.70 x 1549.80 um, 3:2 at 53% utilization
-[[goal]]
-figure = "die_area_um2"
-min = 3602815
-max = 3602825
-
 # hand-off views
 [[rebuilt]]
 committed = "views/ogee_dfa6.lef"
@@ -102,6 +96,10 @@ built = "build/ogee_dfa6/views/ogee_dfa6_*.lib"
 [[rebuilt]]
 committed = "views/ogee_dfa6_*.sdc"
 built = "build/ogee_dfa6/views/ogee_dfa6_*.sdc"
+
+[[rebuilt]]
+committed = "views/ogee_dfa6_spares.csv"
+built = "build/ogee_dfa6/views/ogee_dfa6_spares.csv"
 
 # slow timing model in place of the fast one
 [[fault]]
@@ -163,6 +161,13 @@ build = "BLOCK=ogee_dfa6 tests/cases/utilization_unreadable.sh"
 command = "make utilization BLOCK=ogee_dfa6 UTILIZATION_ODB=$(ls build/faults/unreadable.odb 2>/dev/null || echo build/ogee_dfa6/final.odb)"
 says = "cannot read build/faults/unreadable.odb"
 needs = ["build/ogee_dfa6/final.odb", "build/ogee_dfa6/final.def"]
+
+[[fault]]
+name = "spare_untied"
+build = "BLOCK=ogee_dfa6 openroad -exit -no_init -threads 1 tests/cases/spare_untied.tcl"
+command = "make spares BLOCK=ogee_dfa6 SPARE_ODB=$(ls build/faults/spare_untied.odb 2>/dev/null || echo build/ogee_dfa6/final.odb)"
+says = "spare_g000_nand2/A is not tied"
+needs = ["build/ogee_dfa6/final.odb", "build/ogee_dfa6/spares_planned.txt"]
 
 [[fault]]
 name = "em_overload"
