@@ -294,5 +294,7 @@ Verification notes
 ==================
 
 The testbench compares, for each stream, the sequence of records with a reference model and leaves the order between
-streams free, except in the pick-order, merge-order and twin-lane checks named above. A reset is applied for its minimum length with both clocks running. The random-table run measures the
+streams free, except in the pick-order, merge-order and twin-lane checks named above and one more check of the
+first-class run, in which every lane is fed alike after a core reset and must give the same records as lane 0. A reset
+is applied for its minimum length with both clocks running. The random-table run measures the
 bytes looked up per lane per 1000 core cycles over the five lanes, which must reach 600.

@@ -1383,6 +1383,71 @@ module ogee_dfa_tb;
     paced = 0;
     wait_drain();
     $display("first_class: worst wait from first beat to first record %0.0f cycles", worst);
+    restart_order_phase();
+  endtask
+
+  // Every lane gets the same beats up to a core reset and then, one lane at a time, the same beats again, so all must
+  // give the same records. A TLAST beat waits for room in a full match queue while single bytes reach slots 3 and 0;
+  // no class read is made until it finishes, so both bytes then want their first read in the same cycle.
+  task automatic restart_order_phase();
+    string sequences[MAX_LANES];
+    int counts[MAX_LANES] = '{default: 0};
+    int differ = -1;
+
+    // slot 0 takes the last class read of each lane before the reset
+    for (int lane = 0; lane < lanes; lane++) begin
+      push_beat(start_beat(4 * lane));
+      push_beat(data_beat(4 * lane, random_word(), 8'h01));
+    end
+    wait_drain();
+    reset_block(1, 8, 4, 0);
+    wait_drain();
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      bit [7:0] values[4];
+      for (int slot = 0; slot < 4; slot++) begin
+        int row;
+        values[slot] = 8'($urandom);
+        do
+          row = $urandom % ROWS;
+        while (!model.entry[lane][row][12]);
+        row = (row - model.class_of(lane, values[slot], 0) + ROWS) % ROWS;
+        push_beat(config_beat(4 * lane + slot, start_command({3'(lane), 9'(row)}, 0), 1));
+      end
+      wait_drain();
+
+      stall_report();
+      for (int i = 0; i < HELD_PAST_MERGE + QUEUE_DEPTH; i++)
+        push_beat(marker_beat(4 * lane + 1));
+      wait_queue_sent();
+      wait_cycles(60);
+      push_beat(config_beat(4 * lane + 2, idle_command(), 1));
+      wait_queue_sent();
+      wait_cycles(20);
+      push_beat(data_beat(4 * lane + 3, {56'($urandom), values[3]}, 8'h01));
+      push_beat(data_beat(4 * lane, {56'($urandom), values[0]}, 8'h01));
+      wait_queue_sent();
+      wait_cycles(30);
+      release_report();
+
+      // kind and slot of each record of the lane
+      foreach (order_log[i])
+        if (order_log[i][61:59] == 3'(lane)) begin
+          sequences[lane] = {sequences[lane], $sformatf(" %0d.%0d", order_log[i][63:62], order_log[i][58:57])};
+          counts[lane]++;
+        end
+      if (lane > 0 && sequences[lane] != sequences[0] && differ < 0)
+        differ = lane;
+    end
+
+    if (counts[0] != HELD_PAST_MERGE + QUEUE_DEPTH + 3)
+      fail($sformatf("lane 0 gave %0d records in the restart order check", counts[0]));
+    if (differ >= 0)
+      fail($sformatf("lanes 0 and %0d gave different records after the same beats:%s against%s", differ, sequences[0],
+                     sequences[differ]));
+    else
+      $display("first_class: %0d lanes gave the same %0d records after a core reset, kind.slot:%s", lanes, counts[0],
+               sequences[0]);
   endtask
 
   task automatic run_interleave();
