@@ -120,13 +120,84 @@ Static IR drop
 
 Both runs simulate the same window of the same netlist but with different cell models, and extract
 the parasitics separately. In this run the 240 SRAM read-data outputs and the 403 buffer and register
-pins behind them have no activity, because the kit's Liberty gives those outputs a clocked arc without
-a register group and OpenSTA then ignores the trace there. That leaves out roughly 0.2 mW of switching
-on those nets, which covers most of the 0.20 mW that this run is below the sign-off run. The VSS worst
+pins behind them had no activity, which left out roughly 0.2 mW of switching and covers most of the
+0.20 mW that this run is below the sign-off run. The cause and its fix are given under SRAM read data
+below. The VSS worst
 node is the same in both runs. The VDD worst node differs only because two fill cells on the row at
 y = 710.64 um are within 0.02 mV of each other in both runs (1.075790 and 1.075791 V here, 1.075810
 and 1.075801 V in the sign-off run). The worst drop lies in the central band between the two lane rows,
 farthest from the taps.
+
+SRAM read data
+--------------
+
+The kit's SRAM Liberty times ``A_DOUT`` only by a clocked arc from ``A_CLK`` and has no register
+group. OpenSTA propagates activity from the block's inputs and from register outputs and does not
+cross such an arc, so the read-data outputs were never visited. Their toggles in the SAIF were
+dropped, and so were those of the registers, buffers and multiplexers behind them, although
+``read_saif`` had matched every pin (632 pins in ``ogee_dfa``, 744 in ``ogee_dfa6``).
+``scripts/ir_report.tcl`` now reads each SRAM from a run-time copy of the kit's slow-corner Liberty,
+written into the report folder, in which ``A_DOUT`` also has the kit's arc as a combinational one from
+``A_REN``. The transition tables depend on the load alone, so slews are unchanged (73.28 ps on
+``A_DOUT[16]`` of bank 0 with either model), and no combinational loop forms.
+
+The SRAM macros and their read-data pins are found by query. ``read_saif`` finds each read-data output
+under its macro instance in the trace. A pin missing there takes the toggles of the net it drives,
+the wrapper's output in the netlist simulation (``u_core.gen_bank[0].u_bank.sram_dout[16]``). The
+report stops with an error when any read-data pin of any SRAM is left without activity from the
+trace, and gives the count:
+
+.. code-block:: text
+
+   SRAM data   240 read-data pins of 10 SRAM macros from the SAIF, 0 of them by net name
+
+.. list-table:: Same database (release 1.1) and trace, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - ``ogee_dfa`` before
+     - after
+     - ``ogee_dfa6`` before
+     - after
+   * - pins with no activity
+     - 632
+     - 0
+     - 744
+     - 0
+   * - power at peak
+     - 60.19 mW
+     - 60.77 mW
+     - 74.03 mW
+     - 74.75 mW
+   * - SRAM macros
+     - 23.64 mW
+     - 23.77 mW
+     - 28.37 mW
+     - 28.54 mW
+   * - VDD worst drop at peak
+     - 4.42 mV (0.41%)
+     - 4.44 mV (0.41%)
+     - 6.06 mV (0.56%)
+     - 6.13 mV (0.57%)
+   * - VSS worst drop at peak
+     - 4.34 mV (0.40%)
+     - 4.36 mV (0.40%)
+     - 5.62 mV (0.52%)
+     - 5.77 mV (0.53%)
+   * - worst supply EM item at 1.25 x peak
+     - 34.5%
+     - 34.5%
+     - 36.3%
+     - 38.1%
+
+Of the 0.58 mW added in ``ogee_dfa``, 0.13 mW is switching on the read-data nets, which is booked to
+the macros, 0.23 mW is register internal power and 0.22 mW is buffers and multiplexers. A trace
+without the macro scopes gave every read-data pin by net name and the same 74.75 mW on ``ogee_dfa6``.
+A trace also without bank 2's read-data nets stopped with ``ir_report: 31 of 288 SRAM read-data pins
+have no activity in the trace``, and a kit model without the clocked ``A_DOUT`` arc stopped with
+``ir_report: no clocked A_DOUT arc in the kit's RM_IHPSG13_1P_512x32_c2_bm_bist model``. Only the
+slow corner and seed 1 were run. The signoff power figure is computed by the command itself and is
+not affected.
 
 Electromigration
 ----------------

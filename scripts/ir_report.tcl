@@ -17,8 +17,38 @@ if {![regexp {peak_window_start_ns ([0-9.]+)} $window_text -> window_start] ||
 set corner slow_1p08V_125C
 set supply_volts 1.08
 read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
+
+# SRAM models with a read-enable arc
+# The kit's SRAM Liberty times A_DOUT only by a clocked arc from A_CLK, without a register group, and
+# OpenSTA's activity propagation does not cross such an arc. It would leave the read data and every
+# pin behind it without activity, whatever the trace holds. Each SRAM is therefore read from a copy in
+# which A_DOUT also has the kit's arc as a combinational one from A_REN. Slews and loads stay the kit's.
+file mkdir $reports/lib
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
-    read_liberty $sram_dir/lib/${macro}_$corner.lib
+    set file [open $sram_dir/lib/${macro}_$corner.lib]
+    set liberty [read $file]
+    close $file
+    set bus [string first "bus(A_DOUT)" $liberty]
+    set start [string first "timing()" $liberty $bus]
+    set depth 0
+    for {set end [string first "\{" $liberty $start]} {$end < [string length $liberty]} {incr end} {
+        set char [string index $liberty $end]
+        if {$char eq "\{"} {
+            incr depth
+        } elseif {$char eq "\}" && [incr depth -1] == 0} {
+            break
+        }
+    }
+    set arc [string range $liberty $start $end]
+    if {$bus < 0 || $start < 0 ||
+        [regsub {related_pin\s*:\s*"A_CLK"\s*;} $arc {related_pin : "A_REN" ;} read_arc] != 1 ||
+        [regsub {timing_type\s*:\s*rising_edge\s*;} $read_arc {timing_type : combinational ;} read_arc] != 1} {
+        error "ir_report: no clocked A_DOUT arc in the kit's $macro model"
+    }
+    set file [open $reports/lib/${macro}_$corner.lib w]
+    puts -nonewline $file "[string range $liberty 0 $end]\n\t   $read_arc[string range $liberty $end+1 end]"
+    close $file
+    read_liberty $reports/lib/${macro}_$corner.lib
 }
 read_db $::env(REPORTS_ODB)
 set block [ord::get_db_block]
@@ -59,11 +89,76 @@ read_spef $reports/final_slow.spef
 read_sdc constraints/func.sdc
 
 # activity of the peak window
-# Register clock pins take their clock's rate from the constraints. The SRAM read-data outputs have
-# a clocked arc but no register group in the kit's Liberty, so OpenSTA leaves them and the buffers
-# behind them without activity whatever the trace says.
-read_saif -scope peak_activity/bench/dut $reports/peak.saif
+# Register clock pins take their clock's rate from the constraints.
+set scope peak_activity/bench/dut
+read_saif -scope $scope $reports/peak.saif
 report_activity_annotation
+
+# SRAM read data
+# read_saif finds each read-data output under its macro instance in the trace. A pin missing there
+# takes the toggles of the net it drives, which is the wrapper's output in the simulation. Every
+# read-data pin of every SRAM must end with activity from the trace.
+set srams [get_cells -hierarchical -filter "is_memory"]
+set read_pins [get_pins -of_objects $srams -filter "direction == output"]
+if {[llength $read_pins] == 0} {
+    error "ir_report: no SRAM read-data pin in $::env(REPORTS_ODB)"
+}
+set unmapped [lmap pin $read_pins {
+    if {[lindex [get_property $pin activity] 2] eq "saif"} continue
+    set pin
+}]
+set by_net 0
+if {[llength $unmapped] > 0} {
+    set wanted {}
+    foreach pin $unmapped {
+        dict set wanted [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set file [open $reports/peak.saif]
+    set path {}
+    set depths {}
+    set depth 0
+    while {[gets $file line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^\((TIMESCALE|DURATION)\s+([0-9]+)\s*(fs|ps|ns|us)?\)$} $line -> key value unit]} {
+            set trace_$key [list $value $unit]
+        } elseif {[regexp {^\(INSTANCE\s+(\S+)$} $line -> name]} {
+            lappend path $name
+            lappend depths [incr depth]
+        } elseif {$line eq "(NET" || $line eq "(SAIFILE"} {
+            incr depth
+        } elseif {$line eq ")"} {
+            if {[lindex $depths end] == $depth} {
+                set path [lrange $path 0 end-1]
+                set depths [lrange $depths 0 end-1]
+            }
+            incr depth -1
+        } elseif {[join $path /] eq $scope &&
+                  [regexp {^\((\S+)\s.*\(T1\s+([0-9]+)\).*\(TC\s+([0-9]+)\)\)$} $line -> name high toggles] &&
+                  [dict exists $wanted [string map {\\ {}} $name]]} {
+            dict set trace_nets [string map {\\ {}} $name] [list $high $toggles]
+        }
+    }
+    close $file
+    set unit_ns [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} [lindex $trace_TIMESCALE 1]]
+    set window_ns [expr {[lindex $trace_DURATION 0] * [lindex $trace_TIMESCALE 0] * $unit_ns}]
+    dict for {net_name pin} $wanted {
+        if {[dict exists $trace_nets $net_name]} {
+            lassign [dict get $trace_nets $net_name] high toggles
+            set_power_activity -pins $pin -density [expr {$toggles / $window_ns}] \
+                -duty [expr {$high * [lindex $trace_TIMESCALE 0] * $unit_ns / $window_ns}]
+            incr by_net
+        }
+    }
+}
+set missing [lmap pin $read_pins {
+    if {[lindex [get_property $pin activity] 2] in {saif user}} continue
+    get_full_name $pin
+}]
+if {[llength $missing] > 0} {
+    error "ir_report: [llength $missing] of [llength $read_pins] SRAM read-data pins have no activity\
+        in the trace, among them [join [lrange $missing 0 4] {, }]"
+}
+
 set origins {saif 0}
 foreach pin [get_pins -hierarchical *] {
     dict incr origins [lindex [get_property $pin activity] 2]
@@ -179,10 +274,13 @@ set report [open $reports/ir_report.txt w]
 puts $report "Static IR drop of $block_name at the peak workload\n"
 puts $report "database    $::env(REPORTS_ODB), reports made at commit $::env(REPORTS_COMMIT)"
 puts $report "workload    testbench run +test=peak on the final netlist, $window_start to $window_end ns"
-set origin_words {saif "from the run's SAIF" clock "at their clock's rate" unknown "with no activity"}
+set origin_words {saif "from the run's SAIF" user "from the SAIF by net name" clock "at their clock's rate"
+    unknown "with no activity"}
 puts $report "activity    [join [lmap {origin count} $origins {
     format "%d pins %s" $count [expr {[dict exists $origin_words $origin] ? [dict get $origin_words $origin] : $origin}]
 }] {, }]"
+puts $report [format "SRAM data   %d read-data pins of %d SRAM macros from the SAIF, %d of them by net name" \
+    [llength $read_pins] [llength $srams] $by_net]
 puts $report "corner      $corner, $supply_volts V, parasitics extracted from the database"
 puts $report [format "power       %.2f mW at peak, of which the SRAM macros %.2f mW" $total_mw $macro_mw]
 foreach net_name {VDD VSS} {
