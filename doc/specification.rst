@@ -693,6 +693,118 @@ of the mesh under uniform load puts at most 20 mA into a tap, 16.5 mA into a tru
 below even the limits at peak (7.2 and 0.96 mA/um), which leaves room for the SRAM rows drawing more than their share.
 These currents are estimates until the peak run gives the power on the final netlist.
 
+Spare cells
+===========
+
+Each block carries spare cells so that a functional fix can be made after its base layers are fixed, by changing
+metal and vias only. The spares are grouped, ten cells to a group with three tie cells, and the groups are spread over
+the standard-cell area so that every register has a group within about 150 um. A fix that needs a new term near a
+register then finds one of each common gate close by, and its new wires stay short enough to route on the upper
+signal layers through the existing wiring.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - Kind
+     - Cell
+     - Area, um2
+     - Typical use
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 7.26
+     - inverting an enable or a flag, fixing a polarity
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 14.52
+     - driving a longer new net, delaying a hold-critical path
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - 10.89
+     - gating a handshake term (valid and ready)
+   * - ``nand3``
+     - ``sg13g2_nand3_1``
+     - 9.07
+     - a three-input next-state or decode term
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - 10.89
+     - combining two stall or clear conditions
+   * - ``aoi21``
+     - ``sg13g2_a21oi_2``
+     - 14.52
+     - an added condition on an existing next-state term
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 9.07
+     - an arbiter grant qualified by one more request
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - 19.96
+     - a crossbar or merge select, a hold-or-load register input
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 14.52
+     - a counter bit, a Gray or parity term, a merge-order compare
+   * - ``dff``
+     - ``sg13g2_dfrbp_1``
+     - 52.62
+     - a new state bit, FIFO flag or counter bit
+   * - tie cells
+     - 3 x ``sg13g2_tielo``
+     - 21.77
+     - hold every spare input low, at most eight inputs each
+
+A group takes 185.1 um2. The mix follows the fixes that this design is likely to need. A next-state or handshake term
+in a lane takes a NAND, NOR or AND-OR-invert gate. An arbiter or crossbar select and a term of the merge order take a
+multiplexer, an OR-AND-invert gate or an XOR. A FIFO flag or a counter bit takes the flip-flop with an XOR and a
+NAND. The inverter and the buffer serve polarity and drive.
+
+Every spare input is tied low through the group's tie cells, so the spare gates hold constant outputs and draw only
+leakage. The spare flip-flop has its clock, data and reset tied low, so it stays in reset and is on no clock net. Its
+reset pin is the one to free first when it is put to use. Outputs are left open. No spare is a scan flip-flop, and
+none is in a scan chain. Spare cells and tie nets are marked ``dont_touch`` so that repair and resizing leave them
+alone. The flip-flops are marked only once the clock tree is built, because the tree builder stops on a
+``dont_touch`` flip-flop. Every spare is named ``spare_gNNN_KIND``, every tie cell
+``spare_gNNN_tieN`` and its net ``spare_gNNN_lowN``, so a query on ``spare_*`` finds them.
+
+The placement stage creates the groups right after global placement, from the placed registers. The number of groups
+is 2% of the logic cells counted as at synthesis (without buffers and tie cells), divided by ten. A grid is laid over
+the registers with a pitch chosen to give that number of occupied squares, and each site then moves to the centre of
+the registers nearest to it, so sites are closer together where registers are dense, in the lanes and the bank logic.
+Each site finally moves onto its nearest register, so that no group lands over a macro, and a register that is still
+more than 150 um from every site gets a group of its own. Detailed placement legalizes the groups with the rest.
+
+.. list-table:: Spares in each block
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``ogee_dfa``
+     - ``ogee_dfa6``
+   * - logic cells at synthesis
+     - 30,873
+     - 37,307
+   * - groups
+     - 63
+     - 80
+   * - spare cells (tie cells)
+     - 630 (189)
+     - 800 (240)
+   * - share of the logic cells
+     - 2.04%
+     - 2.14%
+   * - area with tie cells
+     - 11,661 um2
+     - 14,808 um2
+   * - farthest register from a group, at placement
+     - 144.8 um
+     - 135.4 um
+
+The sign-off run checks that every planned spare is on the final layout, placed, with every input on a tie net and
+every output unloaded, and that every register still has a group within 160 um. The list of spares, with their cells,
+places and the unit of the nearest register, is part of the hand-off views.
+
 Timing budget at the slow corner
 ================================
 

@@ -28,6 +28,7 @@ if {[llength $unconstrained]} {
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+source flow/spares.tcl
 
 # port buffers
 # Every port gets a buffer of its own beside its pin. Case analysis hides scan_en and test_mode

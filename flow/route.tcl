@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source flow/rc.tcl
 
+# spare flip-flops kept from the repair, now that the tree is built
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # sink latency
 # Late arrival at the slow corner over every register and SRAM clock pin of a clock, with the
 # spread between the earliest and the latest sink.

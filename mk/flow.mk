@@ -34,7 +34,7 @@ $(BUILD)/scan.sum: FORCE
 $(BUILD)/pdn.sum: FORCE
 	$(call digest,flow/block.tcl flow/pdn.tcl)
 $(BUILD)/place.sum: FORCE
-	$(call digest,flow/block.tcl flow/place.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/place.tcl flow/spares.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 
 # synthesis in ORFS
 $(BUILD)/synth.v: $(BUILD)/synth.sum
