@@ -211,12 +211,10 @@ proc buffer_clock_slew {round} {
 
 # SRAM clock lead
 # The tree aims each SRAM clock pin at sram_lead before the latest register, on placement
-# estimates. In the derivative, a pin that lands more than 50 ps earlier on the extracted
-# parasitics gets delay cells and a buffer ahead of it, each delay cell taken as 0.24 ns and the
-# buffer as 0.14 ns at the slow corner, and the next extraction measures it again. The released
-# block is built as it was released, without this step.
+# estimates. A pin that lands more than 50 ps earlier on the extracted parasitics gets delay cells
+# and a buffer ahead of it, each delay cell taken as 0.24 ns and the buffer as 0.14 ns at the slow
+# corner, and the next extraction measures it again.
 set sram_lead 0.25
-set sram_balance [expr {$block_name eq "ogee_dfa6"}]
 proc sram_short {} {
     set latest 0.0
     foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -234,7 +232,6 @@ proc sram_short {} {
 }
 
 proc balance_sram_clocks {round} {
-    if {!$::sram_balance} return
     set count 0
     foreach {pin missing} [sram_short] {
         set masters sg13g2_buf_4
@@ -272,7 +269,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # analysis lifted.
 set round 0
 set clean [timing_clean]
-while {(!$clean || ($sram_balance && [llength [sram_short]] > 0)) && $round < 3} {
+while {(!$clean || [llength [sram_short]] > 0) && $round < 3} {
     incr round
     remove_fillers
     set cells_before [dict create]
