@@ -25,7 +25,7 @@ Hand-off views
 ==============
 
 ``make views`` writes the views into ``build/ogee_dfa/views/`` from the final database, and ``make reports`` writes the
-IR and EM reports into ``build/ogee_dfa/reports/``. ``make handoff`` runs both and collects the twelve view files and
+IR and EM reports into ``build/ogee_dfa/reports/``. ``make handoff`` runs both and collects the 22 view files and
 the four report files into ``build/ogee_dfa/handoff/``, together with the commit they were built from (``COMMIT``) and
 a checksum list (``SHA1SUMS``). The LEF, the Liberty models and the SDC files are also committed under ``views/``, and
 the sign-off run fails when they differ from the build.
@@ -49,6 +49,11 @@ timing models  ``ogee_dfa_<corner>.lib``   ``write_timing_model`` in a session o
 constraints    ``ogee_dfa_<mode>.sdc``     the block's constraints of ``func``, ``shift`` and ``capture`` read on
                                            the final netlist at all three corners and written out without
                                            ``set_driving_cell``, because the chip drives the ports with its own cells
+port-only      ``ogee_dfa_<mode>_          each mode's constraints with every reference pin replaced by the clock's
+constraints    <corner>.sdc``              arrival at that corner as a number, naming only ports and clocks (see
+                                           Port-only constraints)
+spare list     ``ogee_dfa_spares.csv``     every spare and tie cell with its group, cell, place and the unit of the
+                                           group's nearest register (see Spare cells)
 IR report      ``ir_report.txt``,          static drop of each rail at the peak workload and at 1.25 times it, with
                ``VDD_drop.png``,           the drop maps on Metal1
                ``VSS_drop.png``
@@ -59,6 +64,39 @@ EM report      ``em_report.txt``           current in every grid segment and via
 Each timing model is written in a session of its own because with several corners loaded every model took the slow
 corner's clock-to-output. ``make model-check`` compares the setup, hold and clock-to-output arcs of each model with the
 block's own timing at its corner. On the release build every arc agrees within 5 ps at all three corners.
+
+Port-only constraints
+---------------------
+
+The port budgets of the signed-off constraints count from the mean clock arrival, and the SDC views name the register
+nearest that mean as each budget's reference pin (for example ``u_report_fifo.out_data[14]$_DFF_PN0_/CLK``). Such a
+name exists only in the block's final netlist. For a chip that does not keep the block's register names, or that
+integrates the block by its abstract and Liberty models, ``make views`` also writes port-only constraints,
+``ogee_dfa_<mode>_<corner>.sdc``, one for each mode and corner. Each is the mode's ``ogee_dfa_<mode>.sdc`` with the
+reference pins removed, so that it names only ports and clocks. A port delay then counts from the rising clock edge
+at the block's clock pin. To give the same timing, the clock's arrival at the reference register at that corner is
+added to every input delay and subtracted from every output delay. The late arrival, with the 5% derate, is used for
+``-max`` and the early one for ``-min``, and the arrivals are listed at the head of each file. The budgets, clocks,
+uncertainty, derate, case analysis, loads and exceptions are those of the signed-off constraints, and
+``constraints/*.sdc`` and ``ogee_dfa_<mode>.sdc`` stay the signed-off files. Like the SDC views, the port-only files
+give the clock pins no driver, so at the chip the delays count from the clock edge at the block's pin and the chip's
+insertion delay up to that pin comes on top.
+
+``make port-sdc-check``, one of the sign-off run's own checks, times every port path of each mode at each corner on
+the final netlist and the views' SPEF, once with ``ogee_dfa_<mode>.sdc`` and once with the port-only file, and fails
+when any setup or hold slack differs by more than 5 ps or a path is found with only one of them. The run record
+"Spares, port-only constraints and skew" gives the figures of release 1.2.
+
+Spare cells
+-----------
+
+Both blocks carry spare cells for metal-only changes, as given under Spare cells in the Ogee-DFA specification: groups
+of ten (an inverter, a buffer, NAND2, NAND3, NOR2, AOI21, OAI21, MUX2, XOR2 and a flip-flop with reset) with three
+tie cells, every input tied low and every output open. ``ogee_dfa`` has 63 groups (630 spares, 11,661 um2 with the
+tie cells) and ``ogee_dfa6`` has 80 (800 spares, 14,808 um2). The groups are spread over the standard-cell area,
+closer together in the lanes and the bank logic, so that every register has a group within 150 um. A query on
+``spare_*`` finds them in the netlist, and ``views/<block>_spares.csv`` gives each one's cell and place. They draw
+leakage only (under 1 uW at the typical corner), and add about 0.4 points to the utilization.
 
 Pins
 ====
@@ -379,9 +417,10 @@ Liberty cell and the netlist module are named ``ogee_dfa6``, so a chip can hold 
 names that come from the RTL start with ``u_core.`` (for example ``u_core.gen_bank[0].u_bank.u_sram``). The figures
 below are those of the first ogee_dfa6 build and of the views committed from it.
 
-``make views BLOCK=ogee_dfa6`` writes the twelve views into ``build/ogee_dfa6/views/`` with the block's name in place
+``make views BLOCK=ogee_dfa6`` writes the 22 views into ``build/ogee_dfa6/views/`` with the block's name in place
 of ``ogee_dfa`` (``ogee_dfa6.gds``, ``ogee_dfa6.v``, ``ogee_dfa6.lef``, ``ogee_dfa6_<corner>.spef``,
-``ogee_dfa6_<corner>.lib`` and ``ogee_dfa6_<mode>.sdc``). ``make reports BLOCK=ogee_dfa6`` writes the IR and EM
+``ogee_dfa6_<corner>.lib``, ``ogee_dfa6_<mode>.sdc``, ``ogee_dfa6_<mode>_<corner>.sdc`` and
+``ogee_dfa6_spares.csv``). ``make reports BLOCK=ogee_dfa6`` writes the IR and EM
 reports into ``build/ogee_dfa6/reports/``, and ``make handoff BLOCK=ogee_dfa6`` collects both into
 ``build/ogee_dfa6/handoff/`` with ``COMMIT`` and ``SHA1SUMS``. The LEF, the Liberty models and the SDC files of
 ``ogee_dfa6`` are committed under ``views/`` beside those of ``ogee_dfa``, and its sign-off run fails when they differ
@@ -504,8 +543,9 @@ Open items
    * - Item
      - State
    * - extra DRC rules
-     - The kit's extra KLayout DRC rules were not run on the block, because the sign-off tool leaves them out for a
-       design of over 10,000 cells.
+     - The sign-off tool leaves the kit's extra KLayout DRC rules out for a design of over 10,000 cells. They were
+       run once outside it on the release 1.1 GDS of both blocks (862 rules, no marker) and not again on release 1.2,
+       whose layouts differ by the spares and the SRAM clock delays.
    * - metal density
      - Not checked on the block, which carries no fill.
    * - SRAM macros
@@ -520,13 +560,9 @@ Open items
        only the check at the first registers against the port's clock. The chip must apply the bound of the block's
        SDC to these ports.
    * - reference pins in the SDC views
-     - The port budgets count from the mean clock arrival, and the SDC views name the register nearest that mean
-       (for example ``u_report_fifo.out_data[14]$_DFF_PN0_/CLK``) as each budget's reference pin. These pins exist only
-       in the final netlist, so the SDC views apply to the netlist with its SPEF and not to the Liberty models.
+     - The SDC views name a register of the final netlist as each budget's reference pin, so they apply to the
+       netlist with its SPEF. The port-only constraints serve a chip without those names.
    * - test ports in the timing models
      - The models are written in mission mode, so ``scan_en``, ``test_mode`` and ``scan_out`` have no arcs. Shift
        timing at the chip uses the netlist, its SPEF and ``ogee_dfa_shift.sdc``.
-   * - SRAM read data in the IR run
-     - The 240 read-data outputs of the SRAMs and the pins behind them get no activity in the ``make reports`` run,
-       because the kit's Liberty gives those outputs a clocked arc without a register group. About 0.2 mW of switching
-       is left out of the IR and EM figures.
+

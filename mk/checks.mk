@@ -1,7 +1,7 @@
 # own checks, beside signoff
 
 CHECKS_DIR ?= $(BUILD)/checks
-OWN_CHECKS := fourstate scan-shift clock-tree em sram-reset-cone utilization model-check
+OWN_CHECKS := fourstate scan-shift clock-tree em sram-reset-cone utilization model-check spares port-sdc-check
 
 FOURSTATE_NETLIST ?= $(BUILD)/final.v
 SCAN_NETLIST ?= $(BUILD)/final.v
@@ -10,8 +10,9 @@ EM_ODB ?= $(BUILD)/final.odb
 EM_IR_DIR ?=
 SRAM_RESET_NETLISTS ?= $(BUILD)/synth.v $(BUILD)/final.v
 UTILIZATION_ODB ?= $(BUILD)/final.odb
+SPARE_ODB ?= $(BUILD)/final.odb
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks spare-list $(OWN_CHECKS)
 
 own-checks: $(OWN_CHECKS)
 
@@ -47,3 +48,27 @@ sram-reset-cone:
 # standard cells and macros over the core of the final database
 utilization:
 	UTILIZATION_ODB=$(UTILIZATION_ODB) openroad -exit -no_init -threads $(THREADS) scripts/utilization.tcl
+
+# every planned spare placed, tied, unloaded and kept, and every register near a group
+spares:
+	SPARE_ODB=$(SPARE_ODB) openroad -exit -no_init -threads $(THREADS) scripts/spare_check.tcl
+
+# list of spares for the hand-off, from the final layout
+spare-list: $(BUILD)/views/$(BLOCK)_spares.csv
+$(BUILD)/views/$(BLOCK)_spares.csv: $(BUILD)/final.odb scripts/spare_check.tcl
+	@mkdir -p $(@D)
+	SPARE_ODB=$< SPARE_LIST=$@ openroad -exit -no_init -threads $(THREADS) scripts/spare_check.tcl
+
+
+# metal-only readiness trial on a copy of the final layout, outside the sign-off run
+TRIAL_DIR ?= build/spare_trial_$(BLOCK)
+.PHONY: spare-trial
+spare-trial:
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	cp $(BUILD)/final.odb $(TRIAL_DIR)/start.odb
+	TRIAL_DIR=$(TRIAL_DIR) $(OPENROAD) -log $(TRIAL_DIR)/trial.log scripts/spare_trial.tcl
+	sed -e 's#^odb = .*#odb = "$(TRIAL_DIR)/final.odb"#' $(SIGNOFF_CONFIG) > $(TRIAL_DIR)/frozen.toml
+	printf '\n[frozen]\nstart = "$(TRIAL_DIR)/start.odb"\nkeep = ["base_layers"]\nreason = "spares joined by metal only"\n' \
+		>> $(TRIAL_DIR)/frozen.toml
+	signoff run $(TRIAL_DIR)/frozen.toml --only frozen,routing --out $(TRIAL_DIR)/signoff

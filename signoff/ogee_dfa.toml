@@ -97,6 +97,10 @@ built = "build/ogee_dfa/views/ogee_dfa_*.lib"
 committed = "views/ogee_dfa_*.sdc"
 built = "build/ogee_dfa/views/ogee_dfa_*.sdc"
 
+[[rebuilt]]
+committed = "views/ogee_dfa_spares.csv"
+built = "build/ogee_dfa/views/ogee_dfa_spares.csv"
+
 # slow timing model in place of the fast one
 [[fault]]
 name = "model_wrong_corner"
@@ -157,6 +161,22 @@ build = "tests/cases/utilization_unreadable.sh"
 command = "make utilization UTILIZATION_ODB=$(ls build/faults/unreadable.odb 2>/dev/null || echo build/ogee_dfa/final.odb)"
 says = "cannot read build/faults/unreadable.odb"
 needs = ["build/ogee_dfa/final.odb", "build/ogee_dfa/final.def"]
+
+# a spare input moved from its tie cell to a logic net
+[[fault]]
+name = "spare_untied"
+build = "openroad -exit -no_init -threads 1 tests/cases/spare_untied.tcl"
+command = "make spares SPARE_ODB=$(ls build/faults/spare_untied.odb 2>/dev/null || echo build/ogee_dfa/final.odb)"
+says = "spare_g000_nand2/A is not tied"
+needs = ["build/ogee_dfa/final.odb", "build/ogee_dfa/spares_planned.txt"]
+
+# port-only constraints with one budget 20 ps off
+[[fault]]
+name = "port_sdc_shifted"
+build = "tests/cases/port_sdc_shifted.sh"
+command = "make port-sdc-check PORT_SDC_MODES=func PORT_SDC_CORNERS=fast PORT_SDC_DIR=$(ls -d build/faults/port_sdc 2>/dev/null || echo build/ogee_dfa/views)"
+says = "port paths outside 5.0 ps"
+needs = ["build/ogee_dfa/final.odb", "build/ogee_dfa/views/ogee_dfa_fast.spef", "build/ogee_dfa/views/ogee_dfa_func.sdc", "build/ogee_dfa/views/ogee_dfa_func_slow.sdc", "build/ogee_dfa/views/ogee_dfa_func_typ.sdc", "build/ogee_dfa/views/ogee_dfa_func_fast.sdc", "build/ogee_dfa/views/ogee_dfa_shift_slow.sdc", "build/ogee_dfa/views/ogee_dfa_shift_typ.sdc", "build/ogee_dfa/views/ogee_dfa_shift_fast.sdc", "build/ogee_dfa/views/ogee_dfa_capture_slow.sdc", "build/ogee_dfa/views/ogee_dfa_capture_typ.sdc", "build/ogee_dfa/views/ogee_dfa_capture_fast.sdc"]
 
 [[fault]]
 name = "em_overload"

@@ -162,12 +162,21 @@ command = "make utilization BLOCK=ogee_dfa6 UTILIZATION_ODB=$(ls build/faults/un
 says = "cannot read build/faults/unreadable.odb"
 needs = ["build/ogee_dfa6/final.odb", "build/ogee_dfa6/final.def"]
 
+# a spare input moved from its tie cell to a logic net
 [[fault]]
 name = "spare_untied"
 build = "BLOCK=ogee_dfa6 openroad -exit -no_init -threads 1 tests/cases/spare_untied.tcl"
 command = "make spares BLOCK=ogee_dfa6 SPARE_ODB=$(ls build/faults/spare_untied.odb 2>/dev/null || echo build/ogee_dfa6/final.odb)"
 says = "spare_g000_nand2/A is not tied"
 needs = ["build/ogee_dfa6/final.odb", "build/ogee_dfa6/spares_planned.txt"]
+
+# port-only constraints with one budget 20 ps off
+[[fault]]
+name = "port_sdc_shifted"
+build = "BLOCK=ogee_dfa6 tests/cases/port_sdc_shifted.sh"
+command = "make port-sdc-check BLOCK=ogee_dfa6 PORT_SDC_MODES=func PORT_SDC_CORNERS=fast PORT_SDC_DIR=$(ls -d build/faults/port_sdc 2>/dev/null || echo build/ogee_dfa6/views)"
+says = "port paths outside 5.0 ps"
+needs = ["build/ogee_dfa6/final.odb", "build/ogee_dfa6/views/ogee_dfa6_fast.spef", "build/ogee_dfa6/views/ogee_dfa6_func.sdc", "build/ogee_dfa6/views/ogee_dfa6_func_slow.sdc", "build/ogee_dfa6/views/ogee_dfa6_func_typ.sdc", "build/ogee_dfa6/views/ogee_dfa6_func_fast.sdc", "build/ogee_dfa6/views/ogee_dfa6_shift_slow.sdc", "build/ogee_dfa6/views/ogee_dfa6_shift_typ.sdc", "build/ogee_dfa6/views/ogee_dfa6_shift_fast.sdc", "build/ogee_dfa6/views/ogee_dfa6_capture_slow.sdc", "build/ogee_dfa6/views/ogee_dfa6_capture_typ.sdc", "build/ogee_dfa6/views/ogee_dfa6_capture_fast.sdc"]
 
 [[fault]]
 name = "em_overload"
