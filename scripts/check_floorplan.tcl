@@ -38,6 +38,7 @@ set banks {}
 set maps {}
 set plain_flops 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -54,6 +55,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
     if {[string match sg13g2_sdf* $name]} {
         incr scan_flops
+    } elseif {[string match sg13g2_df* $name] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
     } elseif {[string match sg13g2_df* $name]} {
         incr plain_flops
     }
@@ -233,7 +236,7 @@ foreach net_name {VDD VSS} {
 }
 
 # scan cells
-puts "scan: $scan_flops scan flops, $plain_flops plain flops"
+puts "scan: $scan_flops scan flops, $plain_flops plain flops, $spare_flops spare flops kept out of the chains"
 if {$scan_flops == 0 || $plain_flops > 0} {
     fail "$plain_flops flops have not been replaced by scan flops"
 }
