@@ -24,6 +24,7 @@ CHARACTER = 0.9
 
 # the derivative's names carry its wrapper's instance, u_core
 UNIT_PATTERNS = [
+    (re.compile(r"spare_g\d+_"), "spare"),
     (re.compile(r"(?:u_core\.)?u_ingress\."), "ingress"),
     (re.compile(r"(?:u_core\.)?gen_lane\[(\d+)\]\."), "lane"),
     (re.compile(r"(?:u_core\.)?(u_xbar|gen_bank\[\d+\])\."), "banks"),
@@ -38,6 +39,7 @@ UNIT_STYLES = {
     "banks": (0xff7f0e, "bank logic and crossbar"),
     "merge": (0xe377c2, "merge"),
     "fifo": (0x8c564b, "report FIFO"),
+    "spare": (0x000000, "spare and tie cells"),
     "clock": (0x404040, "clock tree"),
     "rest": (0xc4c4c4, "repair and port buffers, other"),
 }
@@ -396,7 +398,7 @@ def layout_picture(block, units, path):
     styles = dict(UNIT_STYLES)
     for index, lane in enumerate(lanes):
         styles[lane] = (LANE_COLORS[index % len(LANE_COLORS)], f"lane {lane[4:]}")
-    order = ["ingress"] + lanes + ["banks", "merge", "fifo", "clock", "rest"]
+    order = ["ingress"] + lanes + ["banks", "merge", "fifo", "spare", "clock", "rest"]
 
     outlines(canvas, block, 0x808080, 0xb0b0b0)
 
