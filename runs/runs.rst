@@ -199,3 +199,33 @@ area with macros, and utilization is over the core.
      - 0 router markers
      - 1,892,426 with macros, 54%
      - First ogee_dfa6 build
+   * - ``ogee_dfa``, spares and SRAM clock balance, development build
+     - d79bbd4 (views at 95bd569)
+     - sign-off, SIGNOFF FAIL (``rebuilt`` only, views not yet committed), every own check passes
+     - +0.045 (detailed route -0.169, global route +0.202)
+     - 0
+     - +0.025 fast, +0.044 slow
+     - 0
+     - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
+     - 1,032,470 cells, 53.3%
+     - Spares, port-only constraints and skew
+   * - ``ogee_dfa6``, spares, development build
+     - d79bbd4 (views at 95bd569)
+     - sign-off, SIGNOFF FAIL (``rebuilt`` only, views not yet committed), every own check passes
+     - +0.063 (detailed route -0.159, global route +0.180)
+     - 0
+     - +0.041 fast, +0.134 slow
+     - 0
+     - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
+     - 1,230,590 cells, 53.4%
+     - Spares, port-only constraints and skew
+   * - ``ogee_dfa`` and ``ogee_dfa6``, readiness trials on copies of the development builds
+     - 95bd569
+     - metal-only route, ``signoff --only frozen,routing`` pass
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 0 router markers, 0 opens
+     - unchanged
+     - Spares, port-only constraints and skew
