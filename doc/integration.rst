@@ -12,14 +12,12 @@ budgets, resets and scan plan. Its views, pins, taps and clock figures are given
 
 The block has five lanes and ten SRAM macros of the kit, 30,873 logic cells at synthesis (sign-off size check) and
 9,211 scan flip-flops. The die is 2,131.92 by 1,421.28 um (3.03 mm2) and the core 2,108.64 by 1,398.60 um, filled to
-52.8% by cells and macros (``make utilization``). The chip owner receives the routed GDS, the netlist, parasitics at
+53.3% by cells and macros, spares included (52.9% without them, ``make utilization``). The chip owner receives the routed GDS, the netlist, parasitics at
 three corners, a LEF abstract, a Liberty timing model per corner, constraints per mode, and IR drop and
 electromigration reports at the peak workload.
 
-Figures of ``ogee_dfa`` in these notes were measured on the release 1.0 build (commit f8136f5), the layout rebuilt
-from the floorplan as recorded in the run record "Rebuilt layout: estimates fitted to extraction, trunk held through
-the ECO route", and each names the make target or run it comes from. They are measured again whenever the layout is
-rebuilt.
+Figures in these notes were measured on the release 1.2 build (commit 95bd569), with the spare cells in place, and
+each names the make target or run it comes from. They are measured again whenever the layout is rebuilt.
 
 Hand-off views
 ==============
@@ -190,11 +188,11 @@ the release build.
      - Limit
      - Source
    * - ``core_clk`` insertion delay, slow corner, over every sink
-     - 2.335 ns
+     - 2.291 ns
      - 3.0 ns
      - ``make clock-tree``
    * - ``core_clk`` skew over every sink, slow corner
-     - 0.588 ns
+     - 0.345 ns (SRAM lead 0.186 ns, SRAM spread 0.074 ns, flop spread 0.345 ns)
      - 0.6 ns
      - ``make clock-tree``
    * - ``core_clk`` trunk width from the pin to the first branch
@@ -202,15 +200,15 @@ the release build.
      - 2.0
      - ``make clock-tree``
    * - ``fabric_clk`` insertion delay and skew, slow corner
-     - 0.940 ns, 0.078 ns
+     - 0.939 ns, 0.081 ns
      -
      - ``build/ogee_dfa/7_cts.log``
    * - ``core_clk`` clock tree path in the models, maximum and minimum (rise)
-     - slow 2.377 and 1.766 ns, typical 1.526 and 1.124 ns, fast 1.069 and 0.768 ns
+     - slow 2.342 and 1.971 ns, typical 1.505 and 1.270 ns, fast 1.066 and 0.868 ns
      -
      - ``ogee_dfa_*.lib``
    * - ``fabric_clk`` clock tree path in the models, maximum and minimum (rise)
-     - slow 0.814 and 0.737 ns, typical 0.517 and 0.466 ns, fast 0.352 and 0.323 ns
+     - slow 0.811 and 0.738 ns, typical 0.514 and 0.467 ns, fast 0.349 and 0.324 ns
      -
      - ``ogee_dfa_*.lib``
 
@@ -313,7 +311,8 @@ Scan
 No chain crosses between the clocks, and no chain ends on the first stage of a synchronizer. The chains are stitched
 after global placement. Each ``core_clk`` chain climbs the west half of one of seven strips of the core and comes back
 down its east half, so both of its ends lie on the south edge. Each ``scan_in`` enters through a buffer, and each
-``scan_out`` leaves through a gate with ``test_mode``, so ``scan_out`` is 0 whenever ``test_mode`` is 0.
+``scan_out`` leaves through a gate with ``test_mode``, so ``scan_out`` is 0 whenever ``test_mode`` is 0. The spare
+flip-flops are plain flip-flops on no chain.
 
 ``scan_en`` selects the scan input of every scan flip-flop and is the test enable of every clock gate. ``test_mode`` is
 1 in ``shift`` and ``capture``, bypasses the reset synchronizers and enables ``scan_out``. Both clocks shift at 25 MHz
@@ -336,11 +335,11 @@ peak scale every load current of the peak solution by 1.25.
    ===================  ========
    Group                Power
    ===================  ========
-   SRAM macros          23.64 mW
-   sequential cells     16.33 mW
-   clock tree           12.75 mW
-   combinational cells   7.47 mW
-   total                60.19 mW
+   SRAM macros          23.77 mW
+   sequential cells     16.55 mW
+   clock tree           12.81 mW
+   combinational cells   7.72 mW
+   total                60.86 mW
    ===================  ========
 
 The requirements share the static drop limit between the levels of the chip, because their drops add. The block's
@@ -352,8 +351,8 @@ pins. The chip's drop up to the taps comes on top of it.
    =======  ===============  ==================  ========================
    Rail     At peak          At 1.25 times peak  Limit at 1.25 times peak
    =======  ===============  ==================  ========================
-   ``VDD``  4.41 mV, 0.41%   5.52 mV, 0.51%      21.6 mV, 2%
-   ``VSS``  4.33 mV, 0.40%   5.42 mV, 0.50%      21.6 mV, 2%
+   ``VDD``  4.48 mV, 0.42%   5.61 mV, 0.52%      21.6 mV, 2%
+   ``VSS``  4.38 mV, 0.41%   5.47 mV, 0.51%      21.6 mV, 2%
    =======  ===============  ==================  ========================
 
 The worst nodes lie on the Metal1 rails in the band between the lane rows, farthest from the taps.
@@ -369,21 +368,21 @@ limits per via (0.4 mA on Via1 to Via4 and 1.4 mA on TopVia1), and the block is 
    ============  =======  =======  ===============================================================
    Layer         ``VDD``  ``VSS``  Worst item
    ============  =======  =======  ===============================================================
-   Metal1        34.5%    30.4%    ``VDD`` rail at (505.24, 710.64), 0.121 mA
-   Metal5        17.4%    19.5%    ``VSS`` strap beside the south tap at W/6, 1.25 mA
-   TopMetal1     7.8%     7.8%     trunks at the north taps at W/2, 11.2 mA (``VDD``) and 11.3 mA
+   Metal1        35.1%    33.2%    ``VDD`` rail at (505.24, 710.64), 0.123 mA
+   Metal5        17.6%    19.7%    ``VSS`` strap beside the south tap at W/6, 1.26 mA
+   TopMetal1     7.9%     7.9%     trunks at the north taps at W/2, 11.3 mA (``VDD``) and 11.4 mA
                                    (``VSS``)
-   Via1 to Via3  4.5%     3.5%     10-cut stacks on the Metal1 rails
-   Via4          4.8%     3.5%     48-cut array at (347.56, 85.34)
-   TopVia1       4.7%     4.8%     8-cut arrays near the south taps at W/2
+   Via1 to Via3  4.6%     3.8%     10-cut stacks on the Metal1 rails
+   Via4          4.9%     3.8%     48-cut array at (347.56, 85.34)
+   TopVia1       4.8%     4.9%     8-cut arrays near the south taps at W/2
    ============  =======  =======  ===============================================================
 
 Every item stays under the 60% limit. Segments inside the SRAM pins and the joins from the rails to cell
 pins are not judged, and Metal2 to Metal4 carry only via landings of the grid.
 
 Note that a chip electromigration flow that reads the LEF's single cut value as current per square micron of cut area
-would put the block's vias over the limit. Read that way, the busiest 10-cut stacks reach 125.0% of the limit on Via1
-to Via3 and the busiest Via4 array 133.7%, and 184 of the 27,906 via arrays on Via1 to Via4 exceed 60% (``make
+would put the block's vias over the limit. Read that way, the busiest 10-cut stacks reach 127.0% of the limit on Via1
+to Via3 and the busiest Via4 array 134.8%, and 193 of the 27,906 via arrays on Via1 to Via4 exceed 60% (``make
 reports``, reported as information). The Process Specification's per-via limits are the basis of the block's check,
 and the chip's flow must read the cut layers the same way.
 
@@ -415,7 +414,7 @@ Six-lane derivative ``ogee_dfa6``
 streams 24 to 31 are accepted, dropped and reported as errors with code 0x0001. The LEF macro, the GDS top cell, the
 Liberty cell and the netlist module are named ``ogee_dfa6``, so a chip can hold either block. The instance and net
 names that come from the RTL start with ``u_core.`` (for example ``u_core.gen_bank[0].u_bank.u_sram``). The figures
-below are those of the first ogee_dfa6 build and of the views committed from it.
+below are those of the release 1.2 build and of the views committed from it.
 
 ``make views BLOCK=ogee_dfa6`` writes the 22 views into ``build/ogee_dfa6/views/`` with the block's name in place
 of ``ogee_dfa`` (``ogee_dfa6.gds``, ``ogee_dfa6.v``, ``ogee_dfa6.lef``, ``ogee_dfa6_<corner>.spef``,
@@ -427,7 +426,7 @@ reports into ``build/ogee_dfa6/reports/``, and ``make handoff BLOCK=ogee_dfa6`` 
 from the build. The SDC files carry the budgets, clocks, uncertainties and derate of ``ogee_dfa`` and differ only in
 the design name and the reference pins, which lie under ``u_core.``.
 
-.. list-table:: Differences from ``ogee_dfa`` (release 1.0 build and first ogee_dfa6 build)
+.. list-table:: Differences from ``ogee_dfa`` (release 1.2 builds)
    :header-rows: 1
    :widths: 28 32 40
 
@@ -455,14 +454,14 @@ the design name and the reference pins, which lie under ``u_core.``.
    * - ``core_clk`` sinks
      - 9,121 flip-flops, 10 SRAM clock pins
      - 10,784 flip-flops, 12 SRAM clock pins
-   * - SRAM clock pins in the ECO stage
-     - no delay added
-     - delayed towards their aim on the extracted parasitics
+   * - spare cells
+     - 63 groups, 630 spares and 189 tie cells, 11,659 um2
+     - 80 groups, 800 spares and 240 tie cells, 14,806 um2
    * - peak power, static drop and current at the peak workload
      - as given under Power, IR drop and electromigration
-     - 74.03 mW at peak (SRAMs 28.37 mW); drop 0.56% on VDD and 0.52% on VSS at peak, 0.70% and 0.65% at 1.25 x
-       peak; 14.28 mA a tap on average and 16.95 mA at the busiest at 1.25 x peak; supply EM at most 36.3% of the
-       DC limit (``make reports BLOCK=ogee_dfa6`` at commit 00064bf, first ogee_dfa6 build)
+     - 74.80 mW at peak (SRAMs 28.53 mW); drop 0.57% on VDD and 0.54% on VSS at peak, 0.71% and 0.67% at 1.25 x
+       peak; 14.43 mA a tap on average and 17.15 mA at the busiest at 1.25 x peak; supply EM at most 35.0% of the
+       DC limit (``make reports BLOCK=ogee_dfa6``, release 1.2 build)
 
 The pins keep the edges, layers, sizes and pitches of ``ogee_dfa``, and the abstract obstructs Metal1 to TopMetal1 in
 the same way. Their places differ, so they must be taken from ``views/ogee_dfa6.lef``. On the west and east edges
@@ -500,7 +499,7 @@ the centre of the band, where it first branches, with four trunk buffers and 1,9
 are aimed 0.25 ns before the latest flip-flop. The ECO stage measures them again on the extracted parasitics, and
 every pin that lands more than 50 ps before its aim gets a buffer and as many delay cells as bring it nearest the aim.
 
-.. list-table:: Clock figures of the first ogee_dfa6 build
+.. list-table:: Clock figures of the release 1.2 build
    :header-rows: 1
    :widths: 40 22 10 28
 
@@ -509,27 +508,27 @@ every pin that lands more than 50 ps before its aim gets a buffer and as many de
      - Limit
      - Source
    * - ``core_clk`` insertion delay, slow corner, over every sink
-     - 2.429 ns
+     - 2.392 ns
      - 3.0 ns
      - ``make clock-tree``
    * - ``core_clk`` skew over every sink, slow corner
-     - 0.431 ns
+     - 0.403 ns (SRAM lead 0.167 ns, SRAM spread 0.075 ns, flop spread 0.403 ns)
      - 0.6 ns
      - ``make clock-tree``
    * - ``core_clk`` arrival at the flip-flops and at the SRAM clock pins, slow corner
-     - 1.998 to 2.429 ns, 2.171 to 2.315 ns
+     - 1.989 to 2.392 ns, 2.150 to 2.224 ns
      -
      - ``make clock-tree``
    * - ``core_clk`` clock tree path in the models, maximum and minimum (rise)
-     - slow 2.457 and 2.026 ns, typical 1.556 and 1.311 ns, fast 1.064 and 0.913 ns
+     - slow 2.438 and 2.016 ns, typical 1.559 and 1.301 ns, fast 1.071 and 0.904 ns
      -
      - ``ogee_dfa6_*.lib``
    * - ``fabric_clk`` clock tree path in the models, maximum and minimum (rise)
-     - slow 0.789 and 0.711 ns, typical 0.501 and 0.450 ns, fast 0.341 and 0.312 ns
+     - slow 0.787 and 0.711 ns, typical 0.497 and 0.450 ns, fast 0.336 and 0.312 ns
      -
      - ``ogee_dfa6_*.lib``
 
-After the ECO stage the first ogee_dfa6 build has +0.077 ns of setup slack at the slow corner and +0.051 ns of hold
+After the ECO stage the release 1.2 build has +0.063 ns of setup slack at the slow corner and +0.041 ns of hold
 slack at the fast corner. As for ``ogee_dfa``, the models carry no arcs on the test ports and no reset bounds, and the
 SDC views apply to the netlist with its SPEF.
 

@@ -755,7 +755,7 @@ signal layers through the existing wiring.
      - 21.77
      - hold every spare input low, at most eight inputs each
 
-A group takes 185.1 um2. The mix follows the fixes that this design is likely to need. A next-state or handshake term
+A group takes 185.1 um2 by the Liberty areas. The mix follows the fixes that this design is likely to need. A next-state or handshake term
 in a lane takes a NAND, NOR or AND-OR-invert gate. An arbiter or crossbar select and a term of the merge order take a
 multiplexer, an OR-AND-invert gate or an XOR. A FIFO flag or a counter bit takes the flip-flop with an XOR and a
 NAND. The inverter and the buffer serve polarity and drive.
@@ -794,12 +794,15 @@ more than 150 um from every site gets a group of its own. Detailed placement leg
    * - share of the logic cells
      - 2.04%
      - 2.14%
-   * - area with tie cells
-     - 11,661 um2
-     - 14,808 um2
+   * - area with tie cells, as placed
+     - 11,659 um2
+     - 14,806 um2
    * - farthest register from a group, at placement
      - 144.8 um
      - 135.4 um
+   * - farthest register from a group, final layout
+     - 143.1 um
+     - 137.4 um
 
 The sign-off run checks that every planned spare is on the final layout, placed, with every input on a tie net and
 every output unloaded, and that every register still has a group within 160 um. The list of spares, with their cells,
@@ -1134,11 +1137,12 @@ SRAM clock pin), the SRAM spread (latest minus earliest SRAM clock pin) and the 
 flip-flop). With a flip-flop as the latest sink and an SRAM clock pin as the earliest, as intended, the skew is the
 lead plus the SRAM spread, and the flop spread sets it only where it is larger.
 
-The tree sets the lead on placement estimates. For ``ogee_dfa6`` the ECO stage measures every SRAM clock pin again on
+The tree sets the lead on placement estimates. The ECO stage measures every SRAM clock pin again on
 the extracted parasitics. A pin that lands more than 50 ps before its aim gets an sg13g2_buf_4 (taken as 0.14 ns) and
 as many sg13g2_dlygate4sd1_1 delay cells (taken as 0.24 ns each) as bring it nearest its aim, and the next extraction
-measures it again. The ECO stage applies this to ``ogee_dfa6`` only, and ``ogee_dfa`` is built as released,
-without it.
+measures it again. Since release 1.2 the ECO stage does this for both blocks. On ``ogee_dfa`` it delayed all ten
+SRAM clock pins, which were 0.07 to 0.33 ns early, and skew fell from 0.588 ns to 0.345 ns (SRAM lead 0.186 ns, SRAM
+spread 0.074 ns, flop spread 0.345 ns), so the flops set it there too.
 
 On the first ogee_dfa6 build nine SRAM clock pins were 0.087 to 0.261 ns early on the routed database, and after
 three ECO rounds none is more than 50 ps early. The clock-tree check then reads 2.429 ns of insertion and 0.431 ns of
@@ -1159,16 +1163,16 @@ tap of ``ogee_dfa`` on the release 1.0 layout.
 
    * - Item
      - Plan
-     - Measured by ``make reports BLOCK=ogee_dfa6``, first ogee_dfa6 build
+     - Measured by ``make reports BLOCK=ogee_dfa6``, release 1.2 build
    * - peak power (``+test=peak``)
      - about 73 mW
-     - 74.03 mW, of which the SRAMs 28.37 mW
+     - 74.80 mW, of which the SRAMs 28.53 mW
    * - mean tap current
      - 14.1 mA
-     - 14.28 mA on either rail
+     - 14.43 mA on either rail
    * - busiest tap current
      - about 17 mA
-     - 16.95 mA, the middle north VDD tap (1.19 x the mean)
+     - 17.15 mA, the middle north VDD tap (1.19 x the mean)
 
 Scan
 ----
