@@ -147,13 +147,63 @@ proc wire_geometry {wire} {
             $odb::dbWireDecoder_PATH - \
             $odb::dbWireDecoder_JUNCTION - \
             $odb::dbWireDecoder_SHORT { lappend ops [list path [[$decoder getLayer] getName]] } \
-            $odb::dbWireDecoder_POINT - \
-            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_POINT { lappend ops [list point {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point {*}[$decoder getPoint_ext]] } \
             $odb::dbWireDecoder_TECH_VIA { lappend ops [list via [[$decoder getTechVia] getName]] } \
             $odb::dbWireDecoder_VIA { lappend ops [list via [[$decoder getVia] getName]] } \
-            $odb::dbWireDecoder_RECT { lappend ops rect }
+            $odb::dbWireDecoder_RECT {
+                set index [$decoder getJunctionId]
+                lappend ops [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+            } \
+            $odb::dbWireDecoder_ITERM { lappend ops [list iterm [[$decoder getITerm] getName]] } \
+            $odb::dbWireDecoder_BTERM { lappend ops [list bterm [[$decoder getBTerm] getName]] } \
+            $odb::dbWireDecoder_RULE { lappend ops [list rule [[$decoder getRule] getName]] }
     }
     return $ops
+}
+
+# wire type
+# A wire is written again, path by path, with every path of the given type, and must keep its
+# geometry. The router leaves FIXED wiring alone and routes other nets clear of it.
+proc retype_wire {net type} {
+    set block [$net getBlock]
+    set before [wire_geometry [$net getWire]]
+    set saved [odb::dbWire_create $block]
+    $saved append [$net getWire]
+    odb::dbWire_destroy [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    set encoder [odb::dbWireEncoder]
+    $decoder begin $saved
+    $encoder begin [odb::dbWire_create $net]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set rule {}
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+            && [$decoder peek] == $odb::dbWireDecoder_RULE} {
+            $decoder next
+            set rule [$decoder getRule]
+        }
+        switch $opcode \
+            $odb::dbWireDecoder_PATH { $encoder newPath [$decoder getLayer] $type {*}$rule } \
+            $odb::dbWireDecoder_JUNCTION { $encoder newPath [$decoder getJunctionValue] $type {*}$rule } \
+            $odb::dbWireDecoder_SHORT { $encoder newPathShort [$decoder getJunctionValue] [$decoder getLayer] $type {*}$rule } \
+            $odb::dbWireDecoder_POINT { $encoder addPoint {*}[$decoder getPoint] } \
+            $odb::dbWireDecoder_POINT_EXT { $encoder addPoint {*}[$decoder getPoint_ext] } \
+            $odb::dbWireDecoder_VIA { $encoder addVia [$decoder getVia] } \
+            $odb::dbWireDecoder_TECH_VIA { $encoder addTechVia [$decoder getTechVia] } \
+            $odb::dbWireDecoder_RECT {
+                # the rectangle's offsets follow its opcode in the wire's data
+                set index [$decoder getJunctionId]
+                $encoder addRect {*}[lmap offset {0 1 2 3} {$saved getData [expr {$index + $offset}]}]
+            } \
+            $odb::dbWireDecoder_ITERM { $encoder addITerm [$decoder getITerm] } \
+            $odb::dbWireDecoder_BTERM { $encoder addBTerm [$decoder getBTerm] } \
+            default { error "eco: wire opcode $opcode of [$net getName] not handled" }
+    }
+    $encoder end
+    odb::dbWire_destroy $saved
+    if {[wire_geometry [$net getWire]] ne $before} {
+        error "eco: [$net getName] changed when written as $type"
+    }
 }
 
 # electrical misses that repair_design leaves
@@ -372,6 +422,12 @@ while {(!$clean || [llength [sram_short]] > 0) && $round < 3} {
     # leaves clock nets alone, so their wires keep the width and spacing they were routed with.
     # The trunk keeps its rule, since it has no cell pin crowded by its own vias and its wires
     # must stay at twice the minimum width.
+    #
+    # held trunk wires
+    # Read back as routed wiring, the trunk nets were written again without the segments that end
+    # on a pin (core_clk its Metal2 segment from the port, the trunk nets their segments into the
+    # next buffer's input), and other nets were then routed through the space. Held as fixed
+    # wiring, they stay as they are and other nets keep clear of them.
     set clock_rules {}
     set held {}
     foreach net [$block getNets] {
@@ -381,9 +437,8 @@ while {(!$clean || [llength [sram_short]] > 0) && $round < 3} {
             if {[$net getWire] eq "NULL" || [$net getName] in $touched} {
                 error "eco: the repair reached the trunk net [$net getName]"
             }
-            set saved [odb::dbWire_create $block]
-            $saved append [$net getWire]
-            dict set held [$net getName] $saved
+            dict set held [$net getName] [wire_geometry [$net getWire]]
+            retype_wire $net FIXED
             continue
         }
         lappend clock_rules $net $rule
@@ -439,24 +494,13 @@ while {(!$clean || [llength [sram_short]] > 0) && $round < 3} {
         error "eco: clock fanout check failed: [join $clock_overloads {, }]"
     }
 
-    # held wires put back
-    # The router reads the held nets back with their rule and writes them again although the
-    # repair leaves them alone. It marks spacing at their jogs and pin stubs in its first pass, and
-    # the wires it writes lose the segment that ends on a pin: core_clk its Metal2 segment from the
-    # port (ODB-0395), the first trunk nets their segments into the next buffer's input. The same
-    # happens in a route with no change at all. Every held net gets its wire from before the route
-    # back, and the stage stops if any then differs from it.
-    dict for {name saved} $held {
+    # held wires
+    # Each held net is routed wiring again, and the stage stops if the route changed it.
+    dict for {name before} $held {
         set net [$block findNet $name]
-        set before [wire_geometry $saved]
+        retype_wire $net ROUTED
         if {[wire_geometry [$net getWire]] ne $before} {
-            puts "eco: round $round, $name rewritten by the router, wire from before the route put back"
-        }
-        odb::dbWire_destroy [$net getWire]
-        [odb::dbWire_create $net] append $saved
-        odb::dbWire_destroy $saved
-        if {[wire_geometry [$net getWire]] ne $before} {
-            error "eco: $name differs from its wire before the route"
+            error "eco: the route changed the held net $name"
         }
     }
     write_db $build_dir/10_eco.odb
