@@ -408,7 +408,10 @@ puts "cts: trunk rule ends on [$net getName], the first branch"
 # of one leaf net, one SRAM clock pin) that arrives earlier than its window before the latest sink
 # gets delay cells up to its aim. Registers are held to 0.30 ns, which the skew limit of 0.6 ns
 # leaves room for; at 0.20 ns the delay cells drew 1.23 mW at the peak workload. SRAMs may lead by
-# 0.25 to 0.40 ns, which shortens the bank read path and widens the SRAM input hold.
+# 0.25 to 0.40 ns, which shortens the bank read path and widens the SRAM input hold. A gate's
+# delay cells stand behind it, ahead of its local tree, where they switch only while the gate is
+# open; ahead of its clock pin they switched on every cycle. The gate's enable then meets an
+# earlier clock, which timing repair sees.
 set_propagated_clock [all_clocks]
 set register_window {0.30 0.20}
 set sram_window {0.40 0.30}
@@ -428,7 +431,7 @@ proc clock_group {iterm} {
         }
         set inst [$driver getInst]
         if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-            return [list gate [$inst findITerm CLK]]
+            return [list gate [$inst findITerm GCLK]]
         }
         if {[string match clock_root_* [$inst getName]]} {
             return [list gate [$inst findITerm A]]
@@ -448,7 +451,16 @@ proc sink_groups {} {
         lassign [clock_group $iterm] kind entry
         if {$kind eq "gate"} {
             set key [[$entry getInst] getName]
-            dict set groups $key entries [list $entry]
+            if {[[$entry getMTerm] getName] eq "GCLK"} {
+                # behind the gate, where the delay cells switch only while it is open
+                set loads [lmap load [[$entry getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set load
+                }]
+                dict set groups $key entries $loads
+            } else {
+                dict set groups $key entries [list $entry]
+            }
         } else {
             set key [[$entry getNet] getName]
             set entries {}
