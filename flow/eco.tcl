@@ -326,6 +326,37 @@ proc balance_sram_clocks {round} {
     }
 }
 
+# SRAM input hold pads
+# The hold repair works to its margin on the estimates of nets that the round changed, and the
+# next extraction left single SRAM inputs a picosecond under the aim. An SRAM input still within
+# 0.01 ns of the aim after the repair gets a delay cell ahead of it on its own branch, where the
+# input has at least 1 ns of setup to spare at slow.
+proc pad_sram_hold {round} {
+    set pins [get_pins -filter "direction == input" *u_sram/A_*]
+    set pins [lsearch -all -inline -not -glob [lmap pin $pins {get_full_name $pin}] *A_CLK]
+    set short {}
+    foreach path [find_timing_paths -path_delay min -to [get_pins $pins] -corner fast \
+        -group_path_count 10000 -endpoint_path_count 1 -slack_max [expr {$::sram_hold_aim + 0.01}]] {
+        lappend short [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+    }
+    set count 0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach {name hold} $short {
+        set pin [get_pins $name]
+        set setup [find_timing_paths -path_delay max -to $pin -corner slow -group_path_count 1]
+        if {[llength $setup] == 0 || [sta::time_sta_ui [[lindex $setup 0] slack]] < 1.0} {
+            puts "eco: round $round, $name left without a delay cell, under 1 ns of setup to spare"
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_${round}_sram_hold_$count -net_name eco_${round}_sram_hold_net_$count
+        puts [format "eco: round %d, delay cell ahead of %s, hold %.3f ns at fast" $round $name $hold]
+        incr count
+    }
+}
+
 set block [ord::get_db_block]
 set clock_fanouts_before [clock_fanouts $block]
 source flow/rc.tcl
@@ -361,6 +392,7 @@ while {(!$clean || [llength [sram_short]] > 0) && $round < 3} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     remove_repair_chains 0.05
     repair_timing -hold -hold_margin 0.05
+    pad_sram_hold $round
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 
