@@ -608,10 +608,12 @@ Open items
    * - SRAM macros
      - Black boxes in the block's DRC and LVS. Their insides rest on the kit's own verification.
    * - clock trunk through the ECO route
-     - The detailed router rewrites the nets that keep a non-default rule (``core_clk``, ``clock_trunk_0``,
-       ``clock_trunk_1``, ``clock_trunk_2``, ``clock_trunk_2_regs``) in the ECO route and drops the segment that ends
-       on a pin. The ECO stage puts each saved wire back and stops if the repair reaches a trunk net or a restored wire
-       differs from the saved one. The router's reason was not found.
+     - Read back as routed wiring, the nets with the trunk rule (``core_clk``, the ``clock_trunk_*`` nets and the
+       tree builder's root net) were written again by the ECO route without the segment that ends on a pin, and
+       other nets could be routed through that space. Since release 2.0 the ECO stage writes these nets as fixed
+       wiring for its route, which the router leaves as it is, and stops if the repair reaches a trunk net or a
+       trunk wire changes. The router's reason for dropping the segments was not found, and ``make patch`` still
+       puts saved trunk wires back after its route.
    * - reset bounds in the timing models
      - The maximum delay on ``core_rst_n`` and ``fabric_rst_n`` cannot be carried by a Liberty model, which keeps
        only the check at the first registers against the port's clock. The chip must apply the bound of the block's

@@ -819,7 +819,10 @@ and the ``fabric_clk`` tree, in one call, with fanout at most 8.
 
 The changed tree keeps every limit of the clock. Each group of registers (those of one gate or one leaf net) that
 arrives more than 0.30 ns before the latest register gets delay cells up to 0.20 ns before it, and each SRAM clock pin
-that leads the latest register by more than 0.40 ns gets them up to a lead of 0.30 ns. The skew over every
+that leads the latest register by more than 0.40 ns gets them up to a lead of 0.30 ns. A gate's delay cells stand
+behind the gate, between its output and the buffer beside it, where they switch only while the gate is open; ahead
+of its clock pin they switched on every cycle. The gate's enable then meets a clock up to the chain's delay earlier,
+which timing repair sees. The skew over every
 ``core_clk`` sink is then at most about 0.45 ns at the tree. A window of 0.20 ns was tried first and left 319 delay
 cells drawing 1.23 mW. Routing adds to it, and the ECO stage brings SRAM clock pins
 back into their window on the extracted parasitics, so 0.5 ns is planned after routing against the limit of 0.6 ns.
@@ -1007,6 +1010,11 @@ The byte masks and the BIST inputs are tied off and need nothing. That leaves 44
 9, ``A_DIN`` 32, ``A_MEN``, ``A_WEN`` and ``A_REN``) and 27 a class map (8, 16 and 3), so 5 x 44 + 5 x 27 = 355
 pins at five lanes, and each gets delay cells near the macro. The hold margin at the fast corner is 0.05 ns of
 uncertainty on top of the figures above.
+
+The ECO stage repairs hold to a margin of 0.05 ns on parasitics in which the nets that a round changes are only
+estimated, and the next extraction can leave an SRAM input a picosecond under it. From release 2.0 each SRAM input
+still under 0.06 ns at fast after the repair gets an sg13g2_dlygate4sd1_1 on its own branch, provided that it has at
+least 1 ns of setup to spare at slow, and the stage runs up to three rounds until every SRAM input has 0.05 ns.
 
 Throughput
 ==========

@@ -173,3 +173,23 @@ faults, record``, and wrote ``runs/signoff.csv``. Every own check passed.
      - 52.8%, 52,311
    * - DRC markers, LVS, routing opens, router markers
      - 0, clean, 0, 0
+
+Trunk held as fixed wiring (release 2.0)
+----------------------------------------
+
+Putting saved wires back after the route left the router free to use the space of the segments that it had dropped.
+The ``ogee_dfa6`` development build of release 2.0 at commit 86e4665 failed ``routing`` and ``lvs`` on two shorts
+between restored trunk wires (``clock_trunk_2``, ``clknet_0_clock_trunk_3``) and signal nets (``net25923``,
+``net26461``) that the ECO route had laid there.
+
+The router takes a wire whose paths are of type FIXED as fixed wiring: it neither reroutes nor rewrites it, and
+routes other nets clear of it. From commit f3a1d9d the ECO stage writes every net with the trunk rule again, path by
+path, as FIXED before its detailed route, and as ROUTED after it, and it stops if either rewrite or the route
+changes a wire's paths, points, vias, patches or rule. On a copy of that ``ogee_dfa6`` ECO database, with the trunk
+nets held as FIXED, the wires of the two shorted nets were removed and routed again: the detailed route ended with
+0 violations, and all six trunk nets were unchanged.
+
+The development builds at commit b5e25cf (``make signoff THREADS=6 SIGNOFF_ARGS="--record -j 6"``) then ran the ECO
+stage without any trunk rewrite, and the ``signoff`` run of ``ogee_dfa6`` passed ``routing``, ``lvs`` and ``drc``.
+Both builds failed only ``rebuilt``, whose views had been committed before; they were stopped during the own checks
+for the next change, and the release 2.0 builds below in ``runs/release_2_0.rst`` give the full results.
