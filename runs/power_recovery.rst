@@ -406,7 +406,9 @@ Development builds of release 2.0
 
 Both blocks were built from synthesis with the release 1.3 floorplan and the new clock tree by ``make signoff
 THREADS=6 SIGNOFF_ARGS="--record -j 6"`` at commit 86e4665, and ``make power-breakdown`` divided the sign-off power
-table of each run. A first build of ``ogee_dfa`` at commit 8168c92 held register groups to 0.20 ns of the latest
+table of each run. The columns headed 2.0 come from the builds at commit 4e0b006, whose flow inputs are those of
+the release commit 1de7435: the delay cells behind the gates (below) and the ECO stage's fixed trunk and SRAM input
+pads. Their ``signoff`` runs passed every check but ``rebuilt``, which compared the views committed before them. A first build of ``ogee_dfa`` at commit 8168c92 held register groups to 0.20 ns of the latest
 register and drew 54.52 mW, with 319 delay cells at 1.23 mW; the window of 0.30 ns left 206 and drew 54.15 mW.
 
 .. list-table:: Peak power at ``+test=peak``, slow corner, release 1.3 against the release 2.0 development builds (mW)
@@ -414,108 +416,176 @@ register and drew 54.52 mW, with 319 delay cells at 1.23 mW; the window of 0.30 
 
    * - Group
      - ``ogee_dfa`` 1.3
+     - ``ogee_dfa`` at 86e4665
      - ``ogee_dfa`` 2.0
      - ``ogee_dfa6`` 1.3
+     - ``ogee_dfa6`` at 86e4665
      - ``ogee_dfa6`` 2.0
    * - clock network (cells)
      - 12.61 (4,601)
      - 6.35 (1,911)
+     - 5.96 (1,944)
      - 15.16 (5,427)
      - 8.28 (2,248)
+     - 8.00 (2,263)
    * - registers
      - 16.40
      - 16.39
+     - 16.40
      - 20.25
+     - 20.35
      - 20.35
    * - logic of the units
      - 3.68
      - 3.52
+     - 3.52
      - 4.58
      - 4.43
+     - 4.42
    * - hold repair
      - 0.15
      - 0.22
+     - 0.21
+     - 0.18
      - 0.18
      - 0.18
    * - placement and timing repair buffers
      - 3.90
      - 3.90
+     - 3.89
      - 5.61
      - 5.49
+     - 5.52
    * - SRAM macros
      - 23.77
      - 23.76
+     - 23.76
      - 28.53
      - 28.58
+     - 28.57
    * - total
      - 60.51
      - 54.15 (-10.5%)
+     - 53.75 (-11.2%)
      - 74.31
      - 67.31 (-9.4%)
+     - 67.04 (-9.8%)
 
-The clock network gives all of the saving: 6.26 mW in ``ogee_dfa`` and 6.88 mW in ``ogee_dfa6``. ``ogee_dfa`` meets its
-target of 54.4 mW. ``ogee_dfa6`` misses its target of 66.8 mW by 0.51 mW. Its ten gated nets whose registers spread
-over more than 1.5 mm keep the tree builder's H-trees, whose 200 buffers draw 2.43 mW (``ogee_dfa``: 58 buffers,
-1.05 mW), and its repair buffers did not fall, since the lane regions that were to shorten the nets across the band
-were not adopted. The registers, the SRAMs and the logic do not change, as planned.
+The clock network gives all of the saving: 6.65 mW in ``ogee_dfa`` and 7.16 mW in ``ogee_dfa6`` at release 2.0.
+``ogee_dfa`` meets its target of 54.4 mW with 53.75 mW. ``ogee_dfa6`` misses its target of 66.8 mW by 0.24 mW with
+67.04 mW. The tree builder's tree above the gates draws 2.45 mW there in 200 buffers (``ogee_dfa``: 1.09 mW in 58),
+most of it in the H-trees below the ten gates whose registers spread over more than 1.5 mm, and its repair buffers
+did not fall, since the lane regions that were to shorten the nets across the band were not adopted. The registers,
+the SRAMs and the logic do not change, as planned. Moving a gate's delay cells behind it saved 0.40 mW on
+``ogee_dfa``, where 238 delay cells, most of them behind gates, now draw 0.38 mW, and 0.27 mW on ``ogee_dfa6``,
+where 198 draw 0.45 mW (builds at 86e4665 against b5e25cf).
+
+Power attempts on ``ogee_dfa6``
+------------------------------
+
+``ogee_dfa6`` missed its target after the first development builds, so three further changes were tried, each for a
+cause that the breakdown named. Each was first judged at the tree stage of ``ogee_dfa6`` (the tree script of the
+change on the placed database of the build at commit 86e4665, whose inputs up to the tree stage have not changed
+since, then an OpenSTA power report of the clock network on
+placement estimates at slow with an input activity of 0.1; a reference, not the sign-off figure). This estimate put
+the change of the second row at -0.28 mW and the sign-off then measured -0.27 mW.
+
+.. list-table:: Clock tree changes on ``ogee_dfa6`` at the tree stage
+   :header-rows: 1
+
+   * - Change
+     - Cause in the breakdown
+     - Insertion, delay cells
+     - Clock network (estimate)
+     - Outcome
+   * - none (tree of commit 86e4665)
+     -
+     - 2.589 ns, 176 and 5
+     - 7.55 mW
+     - sign-off 67.31 mW
+   * - local trees also below the ten gates whose registers spread over 1.5 to 1.62 mm (limit 2 mm)
+     - the tree builder's H-trees below those gates, about 200 buffers and 2.43 mW
+     - 2.722 ns, 277 and 37
+     - 8.01 mW
+     - rejected: the far registers of those gates arrive later, and every other group is delayed to them
+   * - the same gates with a level of buffers within 600 um
+     - as above
+     - 2.758 ns, 327 and 29
+     - 8.17 mW
+     - rejected: the added level makes those gates later still
+   * - a gate's delay cells behind the gate (commit b5e25cf)
+     - delay cells of gated groups ahead of the gate, switching on every cycle
+     - 2.589 ns, 176 and 22
+     - 7.27 mW
+     - adopted: sign-off 67.05 mW on ``ogee_dfa6`` and 53.74 mW on ``ogee_dfa``
+   * - local trees up to 2 mm together with the delay cells behind the gates
+     - as the second row
+     - 2.724 ns, 277 and 72
+     - 7.40 mW
+     - rejected
+
+The context gates of lanes 0, 3 and 5 in ``ogee_dfa6`` clock registers spread over up to 1.6 mm, because placement
+splits those lanes across the band (``lane_regions``). Their trees, whichever builds them, give the latest register
+arrivals, and the latency balance delays every other group to them. ``ogee_dfa6``'s best figure, 67.04 mW at release 2.0, stays
+0.24 mW above its target of 66.8 mW, and the target is listed as open in ``signoff/pending``
+(``peak_power_ogee_dfa6``). ``ogee_dfa`` has no gate spread over more than 1.5 mm.
 
 Worst paths
 -----------
 
-The worst hold path of each development build, at fast in ``func``, runs from a lane's request data register straight
-into a transition bank's ``A_DIN``, with no logic between. The bank's clock arrives 0.06 to 0.10 ns after the
-register's, and the SRAM's hold time (0.28 to 0.29 ns) takes the rest. The ECO stage's repair stopped at +0.050 ns on
-``ogee_dfa`` and at +0.049 ns on ``ogee_dfa6`` after its three rounds. The worst setup path at slow is a lane's pick,
-from a stream buffer's read pointer or word to a stream's base register. Excerpts from the sign-off reports
+The worst hold path of ``ogee_dfa`` at fast in ``func`` now runs between two stream buffer registers of one lane,
+through the scan data input, with +0.055 ns; its worst SRAM input keeps +0.060 ns. That of ``ogee_dfa6`` runs from a
+lane's request data register straight into a transition bank's ``A_DIN``, with no logic between, at +0.051 ns: the
+bank's clock arrives 0.13 ns after the register's, and the SRAM's hold time of 0.31 ns takes the rest. The ECO stage
+padded 19 SRAM inputs of ``ogee_dfa`` and 40 of ``ogee_dfa6`` over its three rounds. The worst setup path at slow is
+a lane's class address from a stream buffer's count in ``ogee_dfa``, and a transition bank's read into its output
+register in ``ogee_dfa6``. Excerpts from the sign-off reports of the builds at commit 4e0b006
 (``build/signoff/B/timing/func/*/hold.rpt`` and ``setup.rpt``):
 
 .. code-block:: text
 
-   ogee_dfa func/fast_1p32V_m40C/hold.rpt 0.0501
-   Startpoint: gen_lane[2].u_lane.req_data[31]$_SDFF_PP0_
-   Endpoint: gen_bank[3].u_bank.u_sram
+   ogee_dfa func/fast_1p32V_m40C/hold.rpt 0.0554
+   Startpoint: gen_lane[1].u_lane.gen_stream[3].u_buffer.word_0[21]$_DFF_P_
+   Endpoint: gen_lane[1].u_lane.gen_stream[0].u_buffer.word_0[20]$_DFF_P_
    Path Group: core_clk
-                       0.0237    0.0027    0.8196 ^ gen_lane[2].u_lane.req_data[31]$_SDFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-        6   47.9269    0.1308    0.2016    1.0212 ^ gen_lane[2].u_lane.req_data[31]$_SDFF_PP0_/Q (sg13g2_sdfrbpq_1)
-                       0.1065    0.0187    1.2225 ^ gen_bank[3].u_bank.u_sram/A_DIN[31] (RM_IHPSG13_1P_512x32_c2_bm_bist)
-                                           1.2225   data arrival time
-                       0.0224    0.0005    0.8811 ^ gen_bank[3].u_bank.u_sram/A_CLK (RM_IHPSG13_1P_512x32_c2_bm_bist)
-                                 0.2750    1.1724   library hold time
-                                          -1.2225   data arrival time
-                                           0.0501   slack (MET)
-   ogee_dfa func/slow_1p08V_125C/setup.rpt 0.0707
-   Startpoint: gen_lane[0].u_lane.gen_stream[2].u_buffer.read_pointer$_SDFFE_PP0P_
-   Endpoint: gen_lane[0].u_lane.gen_stream[2].base[5]$_DFF_P_
+                       0.0338    0.0029    0.8237 ^ gen_lane[1].u_lane.gen_stream[3].u_buffer.word_0[21]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+        2    7.3353    0.0278    0.1342    0.9579 v gen_lane[1].u_lane.gen_stream[3].u_buffer.word_0[21]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                       0.0279    0.0004    0.9583 v gen_lane[1].u_lane.gen_stream[0].u_buffer.word_0[20]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+                                           0.9583   data arrival time
+                       0.0318    0.0046    0.9734 ^ gen_lane[1].u_lane.gen_stream[0].u_buffer.word_0[20]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.0925    0.9029   library hold time
+                                           0.0554   slack (MET)
+   ogee_dfa func/slow_1p08V_125C/setup.rpt 0.1471
+   Startpoint: gen_lane[2].u_lane.gen_stream[2].u_buffer.count[0]$_SDFF_PP0_
+   Endpoint: gen_lane[2].u_lane.class_address[0]$_SDFFE_PP0P_
    Path Group: core_clk
-                       0.0653    0.0032    2.0622 ^ gen_lane[0].u_lane.gen_stream[2].u_buffer.read_pointer$_SDFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
-        8   33.1099    0.2244    0.4818    2.5441 ^ gen_lane[0].u_lane.gen_stream[2].u_buffer.read_pointer$_SDFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
-                       0.3138    0.0009    9.7875 ^ gen_lane[0].u_lane.gen_stream[2].base[5]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-                                           9.7875   data arrival time
-                       0.0725    0.0035   10.4210 ^ gen_lane[0].u_lane.gen_stream[2].base[5]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-                                -0.4089    9.8582   library setup time
-                                          -9.7875   data arrival time
-                                           0.0707   slack (MET)
-   ogee_dfa6 func/fast_1p32V_m40C/hold.rpt 0.0486
-   Startpoint: u_core.gen_lane[4].u_lane.req_data[27]$_SDFF_PP0_
-   Endpoint: u_core.gen_bank[4].u_bank.u_sram
+                       0.0877    0.0023    2.0498 ^ gen_lane[2].u_lane.gen_stream[2].u_buffer.count[0]$_SDFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+        2   15.8265    0.1260    0.4085    2.4583 ^ gen_lane[2].u_lane.gen_stream[2].u_buffer.count[0]$_SDFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                       0.1619    0.0003    9.8992 ^ gen_lane[2].u_lane.class_address[0]$_SDFFE_PP0P_/D (sg13g2_sdfrbpq_1)
+                                           9.8992   data arrival time
+                       0.0743    0.0015   10.5577 ^ gen_lane[2].u_lane.class_address[0]$_SDFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.3564   10.0463   library setup time
+                                           0.1471   slack (MET)
+   ogee_dfa6 func/fast_1p32V_m40C/hold.rpt 0.0505
+   Startpoint: u_core.gen_lane[1].u_lane.req_data[15]$_SDFF_PP0_
+   Endpoint: u_core.gen_bank[3].u_bank.u_sram
    Path Group: core_clk
-                       0.0365    0.0014    0.9157 ^ u_core.gen_lane[4].u_lane.req_data[27]$_SDFF_PP0_/CLK (sg13g2_sdfrbpq_1)
-        7   57.5237    0.1552    0.2219    1.1375 ^ u_core.gen_lane[4].u_lane.req_data[27]$_SDFF_PP0_/Q (sg13g2_sdfrbpq_1)
-                       0.0885    0.0292    1.3677 ^ u_core.gen_bank[4].u_bank.u_sram/A_DIN[27] (RM_IHPSG13_1P_512x32_c2_bm_bist)
-                                           1.3677   data arrival time
-                       0.0221    0.0004    1.0148 ^ u_core.gen_bank[4].u_bank.u_sram/A_CLK (RM_IHPSG13_1P_512x32_c2_bm_bist)
-                                 0.2905    1.3191   library hold time
-                                          -1.3677   data arrival time
-                                           0.0486   slack (MET)
-   ogee_dfa6 func/slow_1p08V_125C/setup.rpt 0.0547
-   Startpoint: u_core.gen_lane[2].u_lane.gen_stream[0].u_buffer.word_1[68]$_DFF_P_
-   Endpoint: u_core.gen_lane[2].u_lane.gen_stream[1].base[4]$_DFF_P_
+                       0.0228    0.0019    0.9006 ^ u_core.gen_lane[1].u_lane.req_data[15]$_SDFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+        6   51.1819    0.1391    0.2066    1.1072 ^ u_core.gen_lane[1].u_lane.req_data[15]$_SDFF_PP0_/Q (sg13g2_sdfrbpq_1)
+                       0.0616    0.0185    1.4033 ^ u_core.gen_bank[3].u_bank.u_sram/A_DIN[15] (RM_IHPSG13_1P_512x32_c2_bm_bist)
+                                           1.4033   data arrival time
+                       0.0223    0.0004    1.0321 ^ u_core.gen_bank[3].u_bank.u_sram/A_CLK (RM_IHPSG13_1P_512x32_c2_bm_bist)
+                                 0.3136    1.3528   library hold time
+                                           0.0505   slack (MET)
+   ogee_dfa6 func/slow_1p08V_125C/setup.rpt 0.1204
+   Startpoint: u_core.gen_bank[0].u_bank.u_sram
+   Endpoint: u_core.gen_bank[0].u_bank.dout_reg[20]$_DFF_P_
    Path Group: core_clk
-                       0.0489    0.0016    2.3225 ^ u_core.gen_lane[2].u_lane.gen_stream[0].u_buffer.word_1[68]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-        2   12.9989    0.0936    0.3754    2.6979 v u_core.gen_lane[2].u_lane.gen_stream[0].u_buffer.word_1[68]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
-                       0.5097    0.0024    9.9549 ^ u_core.gen_lane[2].u_lane.gen_stream[1].base[4]$_DFF_P_/D (sg13g2_sdfrbpq_1)
-                                           9.9549   data arrival time
-                       0.0874    0.0114   10.6654 ^ u_core.gen_lane[2].u_lane.gen_stream[1].base[4]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
-                                -0.4733   10.0096   library setup time
-                                          -9.9549   data arrival time
-                                           0.0547   slack (MET)
+                       0.0505    0.0003    2.3428 ^ u_core.gen_bank[0].u_bank.u_sram/A_CLK (RM_IHPSG13_1P_512x32_c2_bm_bist)
+        1    5.3712    0.0692    6.7295    9.0724 ^ u_core.gen_bank[0].u_bank.u_sram/A_DOUT[20] (RM_IHPSG13_1P_512x32_c2_bm_bist)
+                       0.1533    0.0140   10.1300 ^ u_core.gen_bank[0].u_bank.dout_reg[20]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                          10.1300   data arrival time
+                       0.0624    0.0015   10.7437 ^ u_core.gen_bank[0].u_bank.dout_reg[20]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                -0.3557   10.2504   library setup time
+                                           0.1204   slack (MET)
+
