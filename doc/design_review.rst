@@ -275,6 +275,12 @@ without regions. Rows 29 to 33 and 41 to 44 concern the regions and the stripes;
 the development builds recorded in the run record "Power recovery" and are not in release 2.0, where the release
 1.3 floorplan covers them as before. The rows on the clock tree (25 to 28, 34 to 40) are built as given.
 
+Rows 46 to 53 come from a third review, of three changes made after the first development builds: a gate's delay
+cells behind the gate, delay cells ahead of SRAM inputs short of hold, and the trunk held as fixed wiring through
+the ECO route. It worked failing cases through the requirements and the plan, and checked them against the sign-off
+reports and stage logs of the builds at commit 4e0b006. Rows 46, 49, 50, 51 and 53 are open in release 2.0: its
+runs met every limit, but the flow does not yet guard against these cases.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -412,3 +418,68 @@ the development builds recorded in the run record "Power recovery" and are not i
      - low
      - The budget keeps its 3.1 ns margin; the worst issue path is reported at sign-off.
      - signoff setup at slow
+   * - 46
+     - With its delay cells behind the gate, a clock gate's ``CLK`` pin sees the clock up to a chain earlier, and
+       an enable that starts at a port cannot be repaired. In ``ogee_dfa6`` the enable of
+       ``u_ingress.u_entry_1_gate`` from ``s_axis_tdest[4]`` has 0.264 ns of setup at slow with one sg13g2_buf_4
+       behind the gate, so a 0.5 ns chain there would leave about -0.10 ns.
+     - high
+     - Open. Timing repair cannot shorten the 3.1 ns input delay, so the balance step must hold the delay behind a
+       gate to that gate's enable slack at slow less a margin and put the rest ahead of its clock pin.
+     - signoff ``slack`` (setup at slow in ``func`` and ``capture``), clock tree stage log
+   * - 47
+     - Behind the gate a chain saves power only in cycles where the gate is closed, and the peak workload keeps
+       most gates open. ``ogee_dfa6`` went from 67.31 to 67.04 mW with the move and stays above its 66.8 mW
+       target.
+     - medium
+     - Open, and kept in the ``peak_power_ogee_dfa6`` pending row. The activity covers every pin of the final
+       netlist, so the chain cells behind the gates are counted at their gated rate.
+     - signoff ``power``
+   * - 48
+     - The clock tree stage places an SRAM clock pin's delay chain at the centre of the macro, and legalization
+       moves it to a row on the far side from ``A_CLK``. The class map L3 chain ended about 146 um (``ogee_dfa``)
+       and 155 um (``ogee_dfa6``) from its pin, and the pin was over 190 ps of clock slew at slow.
+     - medium
+     - The ECO stage buffers such pins (class maps L3 and L4 in ``ogee_dfa``, L3 in ``ogee_dfa6``). The chain should instead be placed at the ``A_CLK``
+       pin, as the ECO stage does with its own SRAM clock cells.
+     - ECO stage log (clock pins over 190 ps), ``make clock-tree`` (slew at every clock pin), signoff
+       ``electrical``
+   * - 49
+     - The ECO stage's slew buffer adds a sg13g2_buf_8 stage in front of one register and does not balance it.
+       In ``ogee_dfa6`` the lane 3 register ``gen_stream[1].offset[1]`` arrives at 2.534 ns, 0.145 ns after the
+       next latest, which sets the skew at 0.550 ns against the plan's 0.5 ns (0.405 ns without it).
+     - medium
+     - Open. The tail should be cut by resizing or splitting the leaf net, or the buffered pin's delay should be
+       checked against the skew limit before the stage ends.
+     - signoff ``clocks`` (skew), ``make clock-tree``, ECO stage log
+   * - 50
+     - The SRAM clock balance and the SRAM input pads run in the same round, on estimates without the new clock
+       nets' wires. After extraction the worst SRAM input hold at fast fell to 0.030 ns (``ogee_dfa``, round 1,
+       three SRAM clocks delayed) and 0.001 ns (``ogee_dfa6``, round 2, nine SRAM clocks delayed).
+     - high
+     - Both blocks reached the 0.05 ns aim only in the third and last round (0.060 and 0.051 ns). The clock
+       balance should run in a round of its own, and pads should be chosen on the extraction that follows it.
+     - ECO stage log (worst hold at an SRAM input after each round), signoff ``slack`` (hold at fast)
+   * - 51
+     - The ECO stage ends after three rounds whether or not the last one is clean, and sign-off passes any SRAM
+       input between 0 and 0.05 ns. ``ogee_dfa6`` ended 1 ps above the aim.
+     - medium
+     - Open. The stage must stop with an error when its last round leaves an SRAM input under 0.05 ns at fast,
+       a timing miss or an SRAM clock pin outside its window.
+     - ECO stage log (``after`` lines)
+   * - 52
+     - An SRAM input with under 1 ns of setup at slow gets no pad, and the SRAM lead of up to 0.40 ns takes time
+       from exactly those paths. In ``ogee_dfa6`` three inputs are under 1 ns (0.957 ns at bank 3 ``A_DIN[18]``
+       from ``req_valid``).
+     - low
+     - Their hold at fast is 0.161 to 0.421 ns, and neither block left a pin without a pad. A skipped pin is
+       named in the log and the stage goes on, which row 51 leaves open.
+     - ECO stage log, signoff ``slack`` (setup at slow, hold at fast)
+   * - 53
+     - While the trunk is fixed wiring, antenna repair cannot add a diode to a trunk net without changing it, and
+       the stage then stops with no other way out. ``ogee_dfa`` has about 2.3 mm of wire under the trunk rule, at twice the
+       width on Metal2 to Metal4.
+     - low
+     - Open. Trunk antennas are settled at the route stage, where the trunk is routed. The ECO passes of
+       ``ogee_dfa`` found 10, 1, 7 and 1 violations on other nets and none on the trunk.
+     - signoff ``antenna``, ECO stage log

@@ -330,3 +330,34 @@ area with macros, and utilization is over the core.
      - 2 shorts, LVS fails on them
      - 51.3% with spares
      - Power recovery
+   * - release 2.0 development, both blocks
+     - b5e25cf
+     - sign-off with ``--record``, stopped during the own checks for the next change; fails only ``rebuilt``
+     - +0.146 / +0.035 (ECO stage)
+     - 0
+     - +0.053 / +0.049 fast (ECO stage)
+     - none
+     - 0 KLayout markers, LVS clean, 0 shorts (the trunk held as fixed wiring)
+     - n/a
+     - ECO stage and sign-off from a clean checkout
+   * - release 2.0 development, ``ogee_dfa``
+     - 4e0b006
+     - sign-off with ``--record``; fails only ``rebuilt`` (views committed afterwards at 1de7435, where ``--only
+       rebuilt`` passes 17 of 17); own checks stopped unfinished
+     - +0.147
+     - 0
+     - +0.055 fast, SRAM inputs +0.060
+     - none
+     - 0 KLayout markers, LVS clean, 0 router markers
+     - 51.17% with spares
+     - Power recovery
+   * - release 2.0 development, ``ogee_dfa6``
+     - 4e0b006
+     - as ``ogee_dfa``
+     - +0.120
+     - 0
+     - +0.051 fast, SRAM inputs +0.051
+     - none
+     - 0 KLayout markers, LVS clean, 0 router markers
+     - 51.35% with spares
+     - Power recovery
