@@ -407,7 +407,7 @@ Development builds of release 2.0
 Both blocks were built from synthesis with the release 1.3 floorplan and the new clock tree by ``make signoff
 THREADS=6 SIGNOFF_ARGS="--record -j 6"`` at commit 86e4665, and ``make power-breakdown`` divided the sign-off power
 table of each run. The columns headed 2.0 come from the builds at commit 4e0b006, whose flow inputs are those of
-the release commit 1de7435: the delay cells behind the gates (below) and the ECO stage's fixed trunk and SRAM input
+the release commits 1de7435 and 82326a3: the delay cells behind the gates (below) and the ECO stage's fixed trunk and SRAM input
 pads. Their ``signoff`` runs passed every check but ``rebuilt``, which compared the views committed before them. A first build of ``ogee_dfa`` at commit 8168c92 held register groups to 0.20 ns of the latest
 register and drew 54.52 mW, with 319 delay cells at 1.23 mW; the window of 0.30 ns left 206 and drew 54.15 mW.
 

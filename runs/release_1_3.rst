@@ -102,3 +102,278 @@ together with ``fourstate``, ``scan_shift`` and ``sram_reset_cone`` passing and 
 0.05 ps. These figures equal those of the development build at 1b22d8c.
 
 Not run: the kit's extra KLayout DRC rules on the release 1.3 GDS of ``ogee_dfa6`` (see ``runs/extra_drc.rst``).
+
+Figures of release 1.3
+----------------------
+
+Until release 2.0 the README gave these tables. The figures of ``ogee_dfa`` come from ``make signoff`` at commit
+815fd06 and those of ``ogee_dfa6`` from ``make signoff`` at commit 1b22d8c (the ``signoff`` run and the own checks in
+the same call), except where another source is named.
+
+.. list-table:: ``ogee_dfa`` at release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - setup slack, ``func`` and ``capture``, slow / typical / fast
+     - >= 0
+     - +0.045 / +2.453 / +3.562 ns
+     - signoff
+   * - setup slack, ``shift``, slow / typical / fast
+     - >= 0
+     - +25.55 / +26.46 / +26.97 ns
+     - signoff
+   * - hold slack, every mode, fast / typical / slow
+     - >= 0
+     - +0.025 / +0.047 / +0.044 ns
+     - signoff
+   * - worst slack through the patch, setup at slow / hold at fast
+     - >= 0
+     - +0.400 ns (``s_axis_tuser`` to the skid entry 0 clock gate) / +0.369 ns, in ``func`` and ``capture``; +31.7 / +0.369 ns in ``shift``
+     - OpenSTA on the sign-off parasitics
+   * - electrical (slew, capacitance, fanout)
+     - 0 pins over
+     - 0 (28 of 28 items pass)
+     - signoff
+   * - core clock insertion delay, slow
+     - <= 3.0 ns
+     - 2.291 ns
+     - ``make clock-tree``
+   * - core clock skew over all sinks, slow
+     - <= 0.6 ns (0.5 planned)
+     - 0.345 ns (flops 1.946 to 2.291 ns, SRAMs 2.031 to 2.105 ns)
+     - ``make clock-tree``
+   * - clock trunk, port to first branch
+     - continuous, >= 2 x minimum width
+     - continuous, 2.0 x on ``core_clk`` and every trunk net
+     - ``make clock-tree``
+   * - clock pin slew, typical
+     - <= 150 ps
+     - 126.6 ps
+     - signoff
+   * - static IR drop at the peak workload
+     - <= 1.6%
+     - 0.41% (4.4 mV)
+     - signoff
+   * - supply EM at 1.25 x peak power
+     - <= 60% of DC limit
+     - 34.7%
+     - ``make em``
+   * - peak power (``+test=peak``)
+     - estimate 80 to 100 mW
+     - 60.51 mW, SRAMs 23.8 mW
+     - signoff
+   * - utilization, cells without fill and taps plus macros over the core, with / without spares
+     - 53% +- 1 point
+     - 53.29% / 52.90%
+     - ``make utilization``, signoff
+   * - outline goal, die area
+     - 3,030,050 to 3,030,060 um2
+     - 3,030,055 um2 (2131.92 x 1421.28 um)
+     - signoff ``goals``
+   * - base layers against release 1.2
+     - unchanged
+     - same cells in the same places, ports, pins, pin order, outline and clock tree; TopVia1 and up unchanged; 0 cells added, removed, resized or moved, 40 nets rerouted
+     - signoff ``frozen``
+   * - GDS against release 1.2
+     - no base layer or held mask differs
+     - Metal1 to Metal5 and Via1 to Via4 differ, every other layer is the same
+     - ``make gds-xor``
+   * - final netlist against the new RTL
+     - equal
+     - ``equiv`` (against the resynthesised netlist) and ``rtl`` pass
+     - signoff
+   * - spares used by the patch
+     - 
+     - 11 (2 INV, 5 NOR2, 2 NAND2, 2 NAND3) in 5 groups, 619 left; 33 nets touched; route 329 s at six threads, 0 markers
+     - ``make spares``, ``make final``
+   * - SRAM macros
+     - twelve at six lanes
+     - ten at five lanes (5 x 512x32, 5 x 256x16)
+     - signoff ``macros``
+   * - logic cells at synthesis
+     - nearest 31,000 by lane count
+     - 30,969 at 5 lanes
+     - signoff ``size``
+   * - spare cells
+     - about 2% of the logic cells, every register within about 150 um
+     - 630 in 63 groups, 11,659 um2 with 189 tie cells, farthest register 143.1 um
+     - ``make spares``
+   * - placed cells, with fill, taps, buffers and spares
+     - 
+     - 52,871
+     - signoff
+   * - throughput, ``+test=random``
+     - >= 600 bytes per lane per 1000 cycles
+     - 630
+     - signoff ``bench``
+   * - DRC, LVS, routing opens and rules
+     - 0
+     - 0 markers, LVS clean, 0 opens, 0 router markers, 0 antennas
+     - signoff
+   * - coverage, lines / branches
+     - >= 90%
+     - 99.5% / 97.9%
+     - signoff
+   * - mutants, all / control
+     - >= 85% / 70%
+     - 100% / 100%
+     - signoff
+   * - scan chains
+     - 8, no domain crossing
+     - 7 x 1,303 on ``core_clk``, 90 on ``fabric_clk``, all shift, no spare
+     - ``make scan-shift``
+   * - four-state reset
+     - no unknown control output
+     - pass on RTL and routed netlist
+     - ``make fourstate``
+   * - SRAM input cones
+     - no asynchronously reset register
+     - none, on the synthesis and final netlists
+     - ``make sram-reset-cone``
+   * - timing models against the block
+     - within 5 ps
+     - every port arc within 5 ps, slow, typical and fast
+     - ``make model-check``
+   * - port-only constraints against the signed-off ones
+     - within 5 ps on every port path
+     - within 0.05 ps, every mode and corner
+     - ``make port-sdc-check``
+
+.. list-table:: ``ogee_dfa6`` at release 1.3
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Result
+     - Source
+   * - setup slack, ``func`` and ``capture``, slow / typical / fast
+     - >= 0
+     - +0.063 / +2.832 / +3.800 ns
+     - signoff
+   * - setup slack, ``shift``, slow / typical / fast
+     - >= 0
+     - +25.90 / +26.64 / +27.05 ns
+     - signoff
+   * - hold slack, every mode, fast / typical / slow
+     - >= 0
+     - +0.041 / +0.092 / +0.134 ns
+     - signoff
+   * - worst slack through the patch, setup at slow / hold at fast
+     - >= 0
+     - +1.040 ns (``s_axis_tdest[3]`` to the skid entry 0 clock gate) / +0.287 ns, in ``func`` and ``capture``; +32.3 / +0.287 ns in ``shift``
+     - OpenSTA on the sign-off parasitics
+   * - electrical (slew, capacitance, fanout)
+     - 0 pins over
+     - 0 (28 of 28 items pass)
+     - signoff
+   * - core clock insertion delay, slow
+     - <= 3.0 ns
+     - 2.392 ns
+     - ``make clock-tree``
+   * - core clock skew over all sinks, slow
+     - <= 0.6 ns (0.5 planned)
+     - 0.403 ns (flops 1.989 to 2.392 ns, SRAMs 2.150 to 2.224 ns)
+     - ``make clock-tree``
+   * - clock trunk, port to first branch
+     - continuous, >= 2 x minimum width
+     - continuous, 2.0 x on ``core_clk`` and four trunk nets
+     - ``make clock-tree``
+   * - clock pin slew, typical
+     - <= 150 ps
+     - 126.7 ps
+     - signoff
+   * - static IR drop at the peak workload
+     - <= 1.6%
+     - 0.56% (6.0 mV)
+     - signoff
+   * - supply EM at 1.25 x peak power
+     - <= 60% of DC limit
+     - 34.6%
+     - ``make em``
+   * - current per supply tap at 1.25 x peak
+     - plan 14.1 mA mean, 17 mA busiest
+     - 14.43 mA mean, 17.15 mA busiest (release 1.2)
+     - ``make reports``
+   * - peak power (``+test=peak``)
+     - estimate about 73 mW
+     - 74.31 mW, SRAMs 28.5 mW
+     - signoff
+   * - utilization, cells without fill plus macros over the core, with / without spares
+     - 53% +- 1 point
+     - 53.42% / 53.00%
+     - signoff, ``make utilization``
+   * - outline goal, die area
+     - 3,602,815 to 3,602,825 um2
+     - 3,602,820 um2 (2324.70 x 1549.80 um)
+     - signoff ``goals``
+   * - base layers against release 1.2
+     - unchanged
+     - same cells in the same places, ports, pins, pin order, outline and clock tree; TopVia1 and up unchanged; 0 cells added, removed, resized or moved, 43 nets rerouted
+     - signoff ``frozen``
+   * - GDS against release 1.2
+     - no base layer or held mask differs
+     - Metal1 to Metal5 and Via1 to Via4 differ, every other layer is the same
+     - ``make gds-xor``
+   * - final netlist against the new RTL
+     - equal
+     - ``equiv`` and ``rtl`` pass
+     - signoff
+   * - spares used by the patch
+     - 
+     - 10 (1 INV, 5 NOR2, 2 NAND2, 1 MUX2, 1 AOI21) in 5 groups, 790 left; 33 nets touched; route 354 s at six threads, 0 markers
+     - ``make spares``, ``make final``
+   * - SRAM macros
+     - twelve at six lanes
+     - twelve (6 x 512x32, 6 x 256x16)
+     - signoff ``macros``
+   * - logic cells at synthesis
+     - six lanes by definition, <= 62,000
+     - 37,433
+     - signoff ``size``
+   * - spare cells
+     - about 2% of the logic cells, every register within about 150 um
+     - 800 in 80 groups, 14,806 um2 with 240 tie cells, farthest register 137.4 um
+     - ``make spares``
+   * - placed cells, with fill, taps, buffers and spares
+     - 
+     - 63,530
+     - signoff
+   * - throughput, ``+test=random``
+     - >= 600 bytes per lane per 1000 cycles
+     - 623
+     - signoff ``bench``
+   * - DRC, LVS, routing opens and rules
+     - 0
+     - 0 markers, LVS clean, 0 router markers, 0 antennas
+     - signoff
+   * - coverage, lines / branches
+     - >= 90%
+     - 99.5% / 97.9%
+     - signoff
+   * - mutants, all / control
+     - >= 85% / 70%
+     - 100% / 90% (two equivalent survivors, ``runs/mutant_survivors.rst``)
+     - signoff
+   * - scan chains
+     - 8, no domain crossing
+     - 7 x 1,540 to 1,541 on ``core_clk``, 90 on ``fabric_clk``, all shift, no spare
+     - ``make scan-shift``
+   * - four-state reset
+     - no unknown control output
+     - pass on RTL and routed netlist
+     - ``make fourstate``
+   * - SRAM input cones
+     - no asynchronously reset register
+     - none, on the synthesis and final netlists
+     - ``make sram-reset-cone``
+   * - timing models against the block
+     - within 5 ps
+     - every port arc within 5 ps, slow, typical and fast
+     - ``make model-check``
+   * - port-only constraints against the signed-off ones
+     - within 5 ps on every port path
+     - within 0.05 ps, every mode and corner
+     - ``make port-sdc-check``
