@@ -596,8 +596,8 @@ Open items
      - State
    * - extra DRC rules
      - The sign-off tool leaves the kit's extra KLayout DRC rules out for a design of over 10,000 cells. They were
-       run outside it on the release 1.1 GDS of both blocks (862 rules, no marker) and on the release 1.3 GDS of
-       ``ogee_dfa`` (862 rules, no marker); not yet on the release 1.3 GDS of ``ogee_dfa6``.
+       run outside it on the release 2.0 layout of both blocks and on the release 1.1 GDS of both blocks, with no
+       marker in 862 rules each time, and on the release 1.3 GDS of ``ogee_dfa`` only.
    * - masks of the metal-only change
      - Release 1.3 changes Metal1 to Metal5 and Via1 to Via4 of release 1.2, where Metal1 to Metal3 and their vias
        were aimed at. The touched input-buffer nets lost old wires on Metal4 and Metal5, and the router took some

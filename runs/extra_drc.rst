@@ -34,6 +34,16 @@ back-end, well and extra decks.
      - 862
      - 0 (``drc`` 3 of 3 items pass; 0 shapes missing from the GDS, 0 cells differ)
      - 78 min at ``-j 6``, at low priority beside the release runs
+   * - ``ogee_dfa``
+     - release 2.0 layout (the build at commit 4e0b006, from the flow of the release commits)
+     - 862
+     - 0 (``drc`` 3 of 3 items pass; 0 shapes missing from the GDS, 0 cells differ)
+     - 101 min at ``-j 3``, at low priority beside the release runs
+   * - ``ogee_dfa6``
+     - release 2.0 layout (as above)
+     - 862
+     - 0 (``drc`` 3 of 3 items pass; 0 shapes missing from the GDS, 0 cells differ)
+     - 145 min at ``-j 3``, at low priority beside the release runs
 
 No marker was found, so nothing needed a fix. The SRAM macros are black boxes here as in every ``drc`` run, and metal
 density was not checked.

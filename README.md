@@ -85,9 +85,8 @@ Open items and known weaknesses, for both blocks unless named:
 - The EM check reads the technology LEF's single cut value as current per cut, as the kit's SG13G2 Process
   Specification (Rev. 1.2, section 2.15) gives it; read per square micron of cut area, the busiest via arrays would
   exceed the limit (`make reports`). This is listed as a risk for the chip owner.
-- The kit's extra KLayout DRC rules were started on the release 2.0 GDS of both blocks and had not finished at this
-  commit; they ran on release 1.1's and on `ogee_dfa`'s release 1.3 GDS with no marker (`runs/extra_drc.rst`).
-  Metal density and the SRAMs' insides are not checked.
+- The kit's extra KLayout DRC rules, which the sign-off leaves out at this size, ran on the release 2.0 layout of
+  both blocks (the builds at commit 4e0b006) with no marker in 862 rules (`runs/extra_drc.rst`). Metal density and the SRAMs' insides are not checked.
 - Two control mutants of `ogee_dfa6` survive as before (`runs/mutant_survivors.rst`), and seeded mutant draws other
   than the default leave survivors outside the null-beat logic.
 - Five lanes and ten SRAM macros in `ogee_dfa`, where the requirements name twelve at the planned six lanes
