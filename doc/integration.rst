@@ -35,7 +35,9 @@ changes:
 - Views: new netlist, GDS, parasitics, Liberty models, constraints and spare list. The clock latency of the models
   changes with the new clock tree (figures in the README), so the chip's clock balancing to the block must be redone
   from the new models. Every spare is free again.
-- Power: lower peak power, so lower currents in the taps (IR and EM reports of ``make reports``).
+- Power: lower peak power, so lower currents in the taps (IR and EM reports of ``make reports``). At 1.25 times
+  peak power the busiest tap carries 12.48 mA in ``ogee_dfa`` (release 1.3: 14.19 mA) and 15.46 mA in
+  ``ogee_dfa6`` (17.16 mA), and the sign-off's peak power falls from 60.51 to 53.75 mW and from 74.31 to 67.04 mW.
 
 Changes in release 1.3
 ======================

@@ -480,6 +480,42 @@ the SRAMs and the logic do not change, as planned. Moving a gate's delay cells b
 ``ogee_dfa``, where 238 delay cells, most of them behind gates, now draw 0.38 mW, and 0.27 mW on ``ogee_dfa6``,
 where 198 draw 0.45 mW (builds at 86e4665 against b5e25cf).
 
+Supply at 1.25 x peak
+---------------------
+
+``make handoff`` of the release 2.0 runs (commit 82326a3) ran the project's own IR and EM analysis at the peak
+workload on each block, against the same runs of release 1.3. Its power figure comes from its own activity run and
+stands 0.3 to 0.4 mW above the sign-off's.
+
+.. list-table:: Supply at 1.25 x peak power, ``make handoff``
+   :header-rows: 1
+
+   * - Figure
+     - ``ogee_dfa`` 1.3
+     - ``ogee_dfa`` 2.0
+     - ``ogee_dfa6`` 1.3
+     - ``ogee_dfa6`` 2.0
+   * - peak power in the own IR run
+     - 60.92 mW
+     - 54.04 mW
+     - 74.81 mW
+     - 67.41 mW
+   * - static IR drop at 1.25 x peak
+     - 0.52%
+     - 0.44%
+     - 0.71%
+     - 0.56%
+   * - supply EM at 1.25 x peak, worst share of the DC limit
+     - 35.1%
+     - 31.7%
+     - 35.1%
+     - 30.1%
+   * - tap current at 1.25 x peak, mean / busiest
+     - 11.75 / 14.19 mA
+     - 10.42 / 12.48 mA
+     - 14.43 / 17.16 mA
+     - 13.00 / 15.46 mA
+
 Power attempts on ``ogee_dfa6``
 ------------------------------
 

@@ -361,3 +361,33 @@ area with macros, and utilization is over the core.
      - 0 KLayout markers, LVS clean, 0 router markers
      - 51.35% with spares
      - Power recovery
+   * - release 2.0, first attempt, both blocks, clean clones
+     - 1de7435
+     - sign-off; ``record`` FAIL (stale ``runs/signoff.csv``), every other check passes; stopped in the own checks
+     - +0.147 / +0.120
+     - 0
+     - +0.055 / +0.051 fast
+     - none
+     - 0 KLayout markers, LVS clean, 0 router markers
+     - 51.17% / 51.35%
+     - Release 2.0 run
+   * - release 2.0, ``ogee_dfa``, clean clone
+     - 82326a3
+     - sign-off, SIGNOFF PASS, every own check passes; ``--release`` PASS; hand-off
+     - +0.147
+     - 0
+     - +0.055 fast, +0.113 slow
+     - none
+     - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
+     - 969,920 cells, 51.17%
+     - Release 2.0 run
+   * - release 2.0, ``ogee_dfa6``, clean clone
+     - 82326a3
+     - sign-off, SIGNOFF PASS, every own check passes; ``--release`` PASS; hand-off
+     - +0.120
+     - 0
+     - +0.051 fast, +0.141 slow
+     - none
+     - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
+     - 1,157,888 cells, 51.35%
+     - Release 2.0 run

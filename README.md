@@ -17,14 +17,11 @@ plan in `doc/design_review.rst`, and its integration into the chip in `doc/integ
 
 ## Status
 
-**Release 1.3 is still the signed-off release; release 2.0 is built, and its release runs are open.** The release 2.0
-layout of both blocks comes from the flow at commit 1de7435 and later, which change only records and documents. A
-first release attempt from clean clones of 1de7435 built both blocks unchanged: each `signoff` run passed 30
-checks and failed only `record`, since that commit's `runs/signoff.csv` still held the figures of the earlier
-builds at 86e4665, and `lock` did not apply in the clones' location. The own checks that ran passed. The record
-was committed at bba789d, and the release runs from clean clones of commit 82326a3 (`runs/release_2_0.rst`) had not
-ended at this commit. The figures below are those of the first attempt and of the builds at commit 4e0b006, whose
-layout it rebuilt with the same figures.
+**Release 2.0 is the signed-off release of both blocks, at commit 82326a3**, recorded in `runs/release_2_0.rst`.
+From a clean clone of that commit with an empty `build/`, one uninterrupted `make signoff` per block gave SIGNOFF
+PASS (32 checks) with every own check passing; `signoff run --release` then gave SIGNOFF PASS and `make handoff`
+wrote the hand-off. Both layouts equal, DEF for DEF, those of the builds at commit 4e0b006 and of a first release
+attempt at commit 1de7435, which failed only `record` because that commit's `runs/signoff.csv` was stale.
 
 Release 1.3 (`ogee_dfa` at commit 815fd06, `ogee_dfa6` at commit 1b22d8c, `runs/release_1_3.rst`, with its figures)
 stays buildable from its own commits; releases 1.0 to 1.2 are recorded in `runs/release_1_0.rst` to
@@ -86,7 +83,8 @@ Open items and known weaknesses, for both blocks unless named:
   Specification (Rev. 1.2, section 2.15) gives it; read per square micron of cut area, the busiest via arrays would
   exceed the limit (`make reports`). This is listed as a risk for the chip owner.
 - The kit's extra KLayout DRC rules, which the sign-off leaves out at this size, ran on the release 2.0 layout of
-  both blocks (the builds at commit 4e0b006) with no marker in 862 rules (`runs/extra_drc.rst`). Metal density and the SRAMs' insides are not checked.
+  both blocks (the builds at commit 4e0b006, whose DEF the release runs rebuilt unchanged) with no marker in 862
+  rules (`runs/extra_drc.rst`). Metal density and the SRAMs' insides are not checked.
 - Two control mutants of `ogee_dfa6` survive as before (`runs/mutant_survivors.rst`), and seeded mutant draws other
   than the default leave survivors outside the null-beat logic.
 - Five lanes and ten SRAM macros in `ogee_dfa`, where the requirements name twelve at the planned six lanes
@@ -94,9 +92,9 @@ Open items and known weaknesses, for both blocks unless named:
 
 ## Targets and results
 
-Figures of release 2.0 from the first release attempt at commit 1de7435 (`make signoff` of each block, the `signoff`
-run and the own checks in the same call), except where another source is named; `runs/signoff.csv` holds the same
-figures from the builds at commit 4e0b006, whose layout that attempt rebuilt. Release 1.3's figures are in
+Figures of release 2.0 from the release runs at commit 82326a3 (`make signoff` of each block, the `signoff` run and
+the own checks in the same call), except where another source is named; `runs/signoff.csv` holds the same figures
+from the builds at commit 4e0b006, whose layout the release runs rebuilt. Release 1.3's figures are in
 `runs/release_1_3.rst`.
 
 | Target | Limit | `ogee_dfa` | `ogee_dfa6` | Source |
@@ -117,7 +115,7 @@ figures from the builds at commit 4e0b006, whose layout that attempt rebuilt. Re
 | supply EM at 1.25 x peak power | <= 60% of DC limit | 31.4% (1.3: 34.7%) | 29.7% (1.3: 34.6%) | `make em` |
 | utilization with spares | 53% +- 1 point | 51.17% (pending) | 51.35% (pending) | signoff `placement` |
 | outline goal, die area | locked | 3,030,055 um2 (2131.92 x 1421.28 um) | 3,602,820 um2 (2324.70 x 1549.80 um) | signoff `goals` |
-| pins and outline | release 1.3's | LEF abstract equal to release 1.3's file | the same | `views/`, `make pin-check` not yet run on it |
+| pins and outline | release 1.3's | 171 pins and the outline match release 1.3's LEF (the LEF file is equal) | 171 pins and the outline match release 1.3's LEF (the LEF file is equal) | `make pin-check` |
 | final netlist against the RTL | equal | `equiv` and `rtl` pass | `equiv` and `rtl` pass | signoff |
 | SRAM macros | twelve at six lanes | ten at five lanes | twelve | signoff `macros` |
 | logic cells at synthesis | nearest 31,000 by lane count | 30,969 | 37,433 | signoff `size` |
@@ -133,7 +131,8 @@ figures from the builds at commit 4e0b006, whose layout that attempt rebuilt. Re
 | four-state reset | no unknown control output | pass on RTL and routed netlist | pass on RTL and routed netlist | `make fourstate` |
 | SRAM input cones | no asynchronously reset register | none, on the synthesis and final netlists | the same | `make sram-reset-cone` |
 | timing models against the block | within 5 ps | every port arc within 5 ps, slow, typical and fast | the same | `make model-check` |
-| port-only constraints against the signed-off ones | within 5 ps on every port path | not run (stopped) | not run (stopped) | `make port-sdc-check` |
+| port-only constraints against the signed-off ones | within 5 ps on every port path | within 0.05 ps, every mode and corner | within 0.05 ps, every mode and corner | `make port-sdc-check` |
+| current per supply tap at 1.25 x peak | | 10.42 mA mean, 12.48 mA busiest (1.3: 11.75 and 14.19 mA) | 13.00 mA mean, 15.46 mA busiest (1.3: 14.43 and 17.16 mA) | `make handoff` |
 
 ## Six-lane derivative `ogee_dfa6`
 
