@@ -587,8 +587,10 @@ of the band, and each bank output register must sit within about 50 um of ``DOUT
 corner). That placement splits some lanes in two, because every lane's stream buffers are drawn to the ingress and
 its match queues to the merge. Release 2.0 tried regions for the lanes and kept this placement (run record "Power
 recovery"). Stripes from the ingress to the merge held every lane in one region but doubled the placed wire length
-and overflowed the global route, and columns left the ingress and merge loops 23 ns short before repair. One region
-for every lane stays open.
+and overflowed the global route. Columns, with each lane's region holding the logic that only the lane reads or
+drives and each class map inside its lane, held every lane in one region with no overflow, but each lane then
+reached every bank across the band through the crossbar: the global-route wire length rose by 32% and the power
+estimate at the tree stage by 2.3 mW (``ogee_dfa``) and 2.8 mW (``ogee_dfa6``). One region for every lane stays open.
 
 Every pin keeps the shape and place that release 1.3's abstract gives it. The floorplan writes each signal pin from a
 table taken from that abstract (``flow/pins_BLOCK.csv``, written by ``make pin-table``), and ``make pin-check`` holds
@@ -793,7 +795,7 @@ across the band need long nets and their repair buffers.
      - SRAM clock delay cells ahead of every SRAM after the ECO stage
      - 0.1 mW
      - 0.1 mW
-   * - one placement region per lane (not adopted, see Floorplan and clocking)
+   * - one placement region per lane (not adopted: measured at 2.3 and 2.8 mW more, see Floorplan and clocking)
      - repair buffers 3.9 and 5.6 mW on nets that cross the band
      - 0.5 mW
      - 0.8 mW

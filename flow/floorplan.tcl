@@ -165,203 +165,32 @@ foreach inst $banks {
 }
 
 # class maps
-# Each map stands in the middle of its lane's half of the band, between the center line and the
-# bank row's pin strip, in its lane's column: a north lane's map mirrored with its pins up and a
-# south lane's map with its pins down. The lane's cells then pass the map on both sides, and the
-# center line stays open on Metal1 to Metal4 for the crossbar wires that cross the band. On the
-# center line, a north and a south map stood back to back and walled off 400 to 500 um of it, and
-# with lane regions the global route overflowed around that wall.
-set bank_strip 60.0
-set band_y0 [expr {$core_y0 + $bank_height + $bank_strip}]
-set band_y1 [expr {$core_y1 - $bank_height - $bank_strip}]
+# Each map stands on the band's center line in its lane's column, a north lane's map mirrored with
+# its pins up into the lane and a south lane's map with its pins down, so a column's pair stands
+# back to back. The bank pin edges stay free for the arbiters and output registers, and the gaps
+# between the columns, about half of the center line, stay open on Metal1 to Metal4 for the
+# crossbar wires that cross the band.
+# The two maps of a column stand four rows apart, because the Metal4 supply stripes run to the
+# macro edge and a VDD! stripe of one would touch a VSS! stripe of the other.
+# With as many lanes south as north the rows share their columns. Back to back, a column's pair
+# overflowed the global route around the band, so the north map moves west and the south map east
+# by half a map width and 10 um, and the pair stands side by side 20 um apart.
 set middle [snap [expr {($core_y0 + $core_y1) / 2}] $row_height]
+set map_gap [expr {4 * $row_height}]
+set map_offset 0.0
+if {$north_count == $south_count} {
+    set map_offset [expr {$map_width / 2 + 10.0}]
+}
 foreach inst $maps {
     set name [$inst getName]
     regexp {gen_lane\\?\[(\d+)\\?\]} $name -> lane
     if {$lane < $north_count} {
-        set x [expr {[column_center $lane $north_count] - $map_width / 2}]
-        set y [expr {($middle + $band_y1 - $map_height) / 2}]
-        place_macro -macro_name $name -location [list [snap $x $site_width] [snap $y $row_height]] -orientation MX
+        set x [expr {[column_center $lane $north_count] - $map_width / 2 - $map_offset}]
+        place_macro -macro_name $name -location [list [snap $x $site_width] [expr {$middle + $map_gap / 2}]] -orientation MX
     } else {
-        set x [expr {[column_center [expr {$lane - $north_count}] $south_count] - $map_width / 2}]
-        set y [expr {($middle + $band_y0 - $map_height) / 2}]
-        place_macro -macro_name $name -location [list [snap $x $site_width] [snap $y $row_height]] -orientation R0
+        set x [expr {[column_center [expr {$lane - $north_count}] $south_count] - $map_width / 2 + $map_offset}]
+        place_macro -macro_name $name -location [list [snap $x $site_width] [expr {$middle - $map_gap / 2 - $map_height}]] -orientation R0
     }
-}
-
-# lane regions
-# Each lane takes the column of its class map between the center line and its bank row, north
-# lanes above the line and south lanes below it, west to east as their maps stand. The ingress
-# distributor takes a strip at the west end of the band beside its pins, and the merge and report
-# FIFO a strip at the east end beside theirs. Strips of the bank rows' pin edges, the gap at the
-# center line and the channels between the banks stay out of every region, for the arbiters, the
-# forward multiplexers, the bank output registers and the logic that several units share.
-set ingress_strip 100.0
-set merge_density 0.50
-
-# unit members
-# A unit's members are its named cells, the tie cell of each member flop, and the logic that it
-# alone reads, or that one lane alone drives into that lane, the ingress or the merge. Logic that
-# several lanes read or drive stays free.
-proc unit_pins {patterns kind} {
-    set pins {}
-    foreach pattern $patterns {
-        foreach cell [get_cells -quiet $pattern] {
-            set master [get_property $cell ref_name]
-            if {[string match RM_IHPSG13_* $master]} {
-                foreach pin [get_pins -of_objects $cell -filter "direction == $kind"] {
-                    if {![string match *CLK [get_name $pin]]} { lappend pins $pin }
-                }
-            } elseif {[string match sg13g2_df* $master]} {
-                lappend pins [get_pins -of_objects $cell -filter [expr {$kind eq "input" ? "lib_pin_name == D" : "direction == output"}]]
-            } elseif {$kind eq "input" && [string match sg13g2_*lgcp* $master]} {
-                lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
-            }
-        }
-    }
-    return $pins
-}
-
-proc logic_cells {cells} {
-    set names {}
-    foreach cell $cells {
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-        if {[string match _* [$inst getName]]} { lappend names [$inst getName] }
-    }
-    return $names
-}
-
-set units [dict create ingress {*u_ingress.*} merge {*u_merge.* *u_report_fifo.*}]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    dict set units lane_$lane [list "*gen_lane\[$lane\].u_lane.*" "*u_xbar.gen_lane_port\[$lane\].*"]
-}
-set readers [dict create]
-set drivers [dict create]
-dict for {unit patterns} $units {
-    set pins [unit_pins $patterns input]
-    if {[llength $pins] == 0} {
-        error "floorplan: unit $unit has no register or class map"
-    }
-    foreach name [logic_cells [get_fanin -to $pins -flat -only_cells]] {
-        dict lappend readers $name $unit
-    }
-    if {![string match lane_* $unit]} continue
-    foreach name [logic_cells [get_fanout -from [unit_pins $patterns output] -flat -only_cells]] {
-        dict lappend drivers $name $unit
-    }
-}
-set owners [dict create]
-dict for {name units_read} $readers {
-    set units_read [lsort -unique $units_read]
-    set lanes_driving {}
-    if {[dict exists $drivers $name]} {
-        set lanes_driving [lsort -unique [dict get $drivers $name]]
-    }
-    set lanes_read [lsearch -all -inline $units_read lane_*]
-    if {[llength $units_read] == 1 && [llength $lanes_driving] <= 1 \
-            && ([llength $lanes_driving] == 0 || $lanes_driving eq $units_read)} {
-        dict set owners $name $units_read
-    } elseif {[llength $lanes_driving] == 1 && [llength $lanes_read] <= 1 \
-            && ([llength $lanes_read] == 0 || $lanes_read eq $lanes_driving)} {
-        dict set owners $name $lanes_driving
-    }
-}
-dict for {name lanes_driving} $drivers {
-    set lanes_driving [lsort -unique $lanes_driving]
-    if {![dict exists $readers $name] && [llength $lanes_driving] == 1} {
-        dict set owners $name $lanes_driving
-    }
-}
-
-set flop_growth [expr {$scan_area / $flops}]
-set unit_members [dict create]
-set unit_areas [dict create]
-dict for {unit patterns} $units {
-    set members {}
-    foreach pattern $patterns {
-        foreach cell [get_cells -quiet $pattern] {
-            set inst [sta::sta_to_db_inst $cell]
-            if {[[$inst getMaster] isBlock]} continue
-            lappend members $inst
-            # tie cell of a member flop
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-                foreach driver [$net getITerms] {
-                    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-                        lappend members [$driver getInst]
-                    }
-                }
-            }
-        }
-    }
-    dict for {name owner} $owners {
-        if {$owner eq $unit} {
-            lappend members [$block findInst $name]
-        }
-    }
-    set members [lsort -unique $members]
-    set area 0.0
-    foreach inst $members {
-        set master [$inst getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        if {[$master isSequential]} {
-            set area [expr {$area + $flop_growth}]
-        }
-    }
-    dict set unit_members $unit $members
-    dict set unit_areas $unit $area
-}
-
-# region boxes
-# A lane's column spans its share of its row between the strips, with its map inside. The merge
-# strip is sized at a density of 0.5.
-set merge_width [expr {[dict get $unit_areas merge] / $merge_density / ($band_y1 - $band_y0)}]
-set lane_x0 [expr {$core_x0 + $ingress_strip}]
-set lane_x1 [expr {$core_x1 - $merge_width}]
-set unit_boxes [dict create]
-dict set unit_boxes ingress [list $core_x0 $band_y0 $lane_x0 $band_y1]
-dict set unit_boxes merge [list $lane_x1 $band_y0 $core_x1 $band_y1]
-foreach inst $maps {
-    regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
-    set box [$inst getBBox]
-    set map_center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {$lane < $north_count} {
-        set row_lanes [lsort -integer [lmap inst $maps {regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> other; if {$other < $north_count} {set other} else continue}]]
-        set y0 [expr {$middle + $row_height}]
-        set y1 $band_y1
-    } else {
-        set row_lanes [lsort -integer [lmap inst $maps {regexp {gen_lane\\?\[(\d+)\\?\]} [$inst getName] -> other; if {$other >= $north_count} {set other} else continue}]]
-        set y0 $band_y0
-        set y1 [expr {$middle - $row_height}]
-    }
-    set count [llength $row_lanes]
-    set index [lsearch $row_lanes $lane]
-    set width [expr {($lane_x1 - $lane_x0) / $count}]
-    set x0 [expr {$lane_x0 + $index * $width}]
-    set x1 [expr {$x0 + $width}]
-    if {$map_center < $x0 || $map_center > $x1} {
-        error "floorplan: class map of lane $lane stands outside its column"
-    }
-    dict set unit_boxes lane_$lane [list $x0 $y0 $x1 $y1]
-}
-
-dict for {unit box} $unit_boxes {
-    lassign $box x0 y0 x1 y1
-    set region [odb::dbRegion_create $block $unit]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group [odb::dbGroup_create $region $unit]
-    set count 0
-    foreach inst [dict get $unit_members $unit] {
-        if {[$inst getGroup] ne "NULL"} continue
-        $group addInst $inst
-        incr count
-    }
-    puts [format "floorplan: %s region (%.1f %.1f) to (%.1f %.1f), %d cells, %.0f um2 in %.0f um2" \
-        $unit $x0 $y0 $x1 $y1 $count [dict get $unit_areas $unit] [expr {($x1 - $x0) * ($y1 - $y0)}]]
 }
 
 # rows clear of the macros

@@ -389,7 +389,7 @@ def draw_ports(canvas, block):
 
 # layout picture
 
-def layout_picture(block, units, path):
+def layout_picture(block, units, path, stage="final layout"):
     canvas = Canvas(block)
     die = canvas.die
     lanes = sorted({unit for unit in units.values() if unit.startswith("lane")}, key=lambda unit: int(unit[4:]))
@@ -422,7 +422,7 @@ def layout_picture(block, units, path):
 
     width = (die.xMax() - die.xMin()) / canvas.dbu
     height = (die.yMax() - die.yMin()) / canvas.dbu
-    title(canvas, f"{block.getName()} final layout, standard cells by unit, die {width:.2f} x {height:.2f} um")
+    title(canvas, f"{block.getName()} {stage}, standard cells by unit, die {width:.2f} x {height:.2f} um")
     entries = [(styles[unit][0], styles[unit][0], 0, f"{styles[unit][1]} ({counts[unit]})") for unit in order]
     entries.append((0xf0f0f0, 0x000000, 0, f"SRAM macro ({len(macros_of(block))})"))
     entries.append((0x000000, 0x000000, 0, "signal port"))
@@ -612,6 +612,8 @@ def main():
     parser.add_argument("--odb", default=f"build/{os.environ.get('BLOCK', 'ogee_dfa')}/final.odb")
     parser.add_argument("--out", default=f"build/{os.environ.get('BLOCK', 'ogee_dfa')}")
     parser.add_argument("--levels", type=int, default=4)
+    # layout picture only, of an earlier stage, with its name in the title
+    parser.add_argument("--stage")
     args = parser.parse_args()
 
     start = time.time()
@@ -624,6 +626,10 @@ def main():
     block = database.getChip().getBlock()
 
     units = classify(block)
+    if args.stage:
+        layout_picture(block, units, f"{args.out}/layout.png", args.stage)
+        print(f"pictures: {args.stage} drawn in {time.time() - start:.0f} s")
+        return
     counts = layout_picture(block, units, f"{args.out}/layout.png")
     print("pictures: cells shown " + ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items())))
     trunk, levels = clock_picture(block, f"{args.out}/clock_tree.png", args.levels)

@@ -27,19 +27,7 @@ if {[llength $unconstrained]} {
 }
 
 # global placement
-# The lane regions bound the long paths. Timing-driven placement stops with RSZ-2008 in its first
-# buffering pass with regions in, since the members of a region all start at its center.
-global_placement -density 0.62 -pad_left 1 -pad_right 1
-
-# regions released
-# Buffers that repair, the tree and the ECO stage add join no region, and a legalizer would keep
-# them out of every lane, so the regions go once the lanes are placed.
-foreach group [[ord::get_db_block] getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [[ord::get_db_block] getRegions] {
-    odb::dbRegion_destroy $region
-}
+global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
 source flow/spares.tcl
 
 # port buffers

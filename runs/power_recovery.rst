@@ -350,6 +350,112 @@ class map and the banks on both edges in one cycle more, so a compact lane lengt
 that spans the band multiplies the wire. Release 2.0 keeps release 1.3's floorplan and placement, and one region per
 lane stays open (``lane_regions`` in ``signoff/pending``).
 
+Lane columns after release 2.0
+------------------------------
+
+A further layout of both blocks, built from the release 2.0 netlists with the floorplan and placement scripts of
+commit 9ff4f20 and kept to the tree stage and the global route, tried lane regions once more with the faults of the
+column attempt above removed:
+
+- Membership follows the data flow. A lane's region holds its named cells, its port of the crossbar (the return
+  select registers), the tie cell of each member flop, and the logic that only the lane reads, or that only the lane
+  drives into itself, the ingress or the merge. The match queues' read multiplexers therefore stay with their lanes;
+  with read cones alone they went to the merge strip (6,570 cells) and the lanes reached it with 64 bits for every
+  queue entry. Each flop's own tie cell joins the flop's region; left out, it would be kept out of every region and
+  away from its flop.
+- The bank pin strips are 60 um deep. At 30 um with this membership, the bank logic and the shared logic, which must
+  stand outside every region, did not fit, and global placement diverged on both blocks (GPL-0307 and GPL-0305).
+- The class maps stand in the middle of their lanes' halves of the band. On the center line, the maps of lanes 0 and 3
+  stood back to back and together walled off 413 um of the line. In the first try, 749 of the 751 global-route
+  overflows of ``ogee_dfa`` lay in the 600 by 400 um around that pair, the router dropped the trunk's non-default
+  rule, and the clock latency on the global routes reached 3.38 ns.
+
+.. list-table:: Lane columns against release 2.0 (development builds of commit 4e0b006)
+   :header-rows: 1
+
+   * - Figure
+     - ``ogee_dfa`` 2.0
+     - ``ogee_dfa`` columns
+     - ``ogee_dfa6`` 2.0
+     - ``ogee_dfa6`` columns
+   * - lanes in one region (``make lane-spread``; release 2.0 on its final layout, the columns on the tree-stage
+       database)
+     - 1 of 5
+     - 5 of 5
+     - 1 of 6
+     - 6 of 6
+   * - mean register distance to the class map, um
+     - 451 to 678
+     - 125 to 182
+     - 519 to 771
+     - 135 to 160
+   * - placed wire length (legalized HPWL), m
+     - 1.97
+     - 2.80
+     - 2.49
+     - 3.60
+   * - nets of 500 um and more (``scripts/net_span.tcl`` on the placed database)
+     - 734
+     - 1,471
+     - 864
+     - 1,945
+   * - global-route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - global-route wire length, m
+     - 3.81
+     - 5.04
+     - 4.75
+     - 6.29
+   * - setup at the global route before and after its repair, ns
+     - -0.180, +0.194
+     - -3.565, -0.504
+     - -0.694, +0.166
+     - -2.485, -0.137
+   * - latency-balance delay cells
+     - 238
+     - 140
+     - 198
+     - 142
+   * - power estimate on the placed database, mW
+     - 47.6
+     - 49.2
+     - 58.1
+     - 60.4
+   * - power estimate on the tree-stage database, mW
+     - 51.3
+     - 53.6
+     - 63.2
+     - 66.0
+
+The power estimates come from ``scripts/power_estimate.tcl``: placement parasitics at the slow corner and the peak
+workload's activity from the release 2.0 development sign-off runs, with the tool's propagated activity on cells
+that the signed-off netlist lacks. They compare layouts of one netlist at one stage and are no sign-off figures
+(release 2.0 signed off at 53.75 and 67.04 mW). The clock trees of the compact lanes are cheaper by 0.35 mW on
+``ogee_dfa6`` and not on ``ogee_dfa``, where the estimate's clock group rose by 0.13 mW; the registers' and the
+logic's power rose by 2.2 and 3.1 mW. The longest nets show where: on ``ogee_dfa``'s placed database the bank
+output registers' nets to the lanes' return multiplexers sum to 160 mm (88 mm in release 2.0), the lanes' request
+data and row nets to the banks' forward multiplexers to 118 mm (19 mm), and the forward multiplexers' outputs to the
+SRAM data inputs to 55 mm (3 mm). A lane held in one column reaches every bank across the band with its requests and
+takes every bank's output back, while the placement without regions puts each lane's request and return logic
+among the banks and its stream buffers at the ingress. The return crossbar that wants every bank near every lane
+(requirements, Known risks) is what a compact lane pays for.
+
+The global-route stage of both builds then stopped with a signal 11 in ``remove_buffers`` under incremental global
+routing, when the chain removal took out 53 and 51 rebuffer cells; the layout was judged before that, and no detailed
+route was run. Release 2.0's placement gives the lower peak power on both blocks, so it stays, and the lane columns
+would take 2.3 and 2.8 mW of the 6.8 and 7.3 mW recovered. ``lane_regions`` stays open with these figures.
+
+.. figure:: lane_columns_ogee_dfa.png
+
+   ``ogee_dfa`` with lane columns after the clock tree (commit 9ff4f20, ``flow/pictures.py --stage``).
+
+.. figure:: lane_columns_ogee_dfa6.png
+
+   ``ogee_dfa6`` with lane columns after the clock tree.
+
 Clock tree
 ----------
 
@@ -517,7 +623,7 @@ stands 0.3 to 0.4 mW above the sign-off's.
      - 13.00 / 15.46 mA
 
 Power attempts on ``ogee_dfa6``
-------------------------------
+-------------------------------
 
 ``ogee_dfa6`` missed its target after the first development builds, so three further changes were tried, each for a
 cause that the breakdown named. Each was first judged at the tree stage of ``ogee_dfa6`` (the tree script of the

@@ -391,3 +391,33 @@ area with macros, and utilization is over the core.
      - 0 KLayout markers, LVS clean, 0 opens, 0 router markers
      - 1,157,888 cells, 51.35%
      - Release 2.0 run
+   * - lane columns with the class maps on the center line, ``ogee_dfa``
+     - 9ff4f20, with release 2.0's class map places
+     - global route, stopped on overflow
+     - -10.045 at global route
+     - -1,021
+     - -0.845 fast, not repaired
+     - 751
+     - n/a
+     - 1,440,206 at placement, 49%
+     - Power recovery
+   * - lane columns, ``ogee_dfa``
+     - 9ff4f20
+     - global route; its repair reached -0.504 ns, then the chain removal stopped with signal 11
+     - -3.565 at global route before repair
+     - -342.2
+     - +0.007 fast, before repair
+     - none
+     - n/a
+     - 1,439,424 at placement, 49%
+     - Power recovery
+   * - lane columns, ``ogee_dfa6``
+     - 9ff4f20
+     - as ``ogee_dfa``; the repair reached -0.137 ns
+     - -2.485 at global route before repair
+     - -392.1
+     - -0.019 fast, before repair
+     - none
+     - n/a
+     - 1,724,612 at placement, 49%
+     - Power recovery

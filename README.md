@@ -22,6 +22,9 @@ From a clean clone of that commit with an empty `build/`, one uninterrupted `mak
 PASS (32 checks) with every own check passing; `signoff run --release` then gave SIGNOFF PASS and `make handoff`
 wrote the hand-off. Both layouts equal, DEF for DEF, those of the builds at commit 4e0b006 and of a first release
 attempt at commit 1de7435, which failed only `record` because that commit's `runs/signoff.csv` was stale.
+Commits after the release change records, scripts outside the flow and the pictures script's options; the
+flow's inputs are those of commit 82326a3, apart from the lane-column trial of commit 9ff4f20, which the next
+commit took back.
 
 Release 1.3 (`ogee_dfa` at commit 815fd06, `ogee_dfa6` at commit 1b22d8c, `runs/release_1_3.rst`, with its figures)
 stays buildable from its own commits; releases 1.0 to 1.2 are recorded in `runs/release_1_0.rst` to
@@ -59,11 +62,14 @@ Open items and known weaknesses, for both blocks unless named:
   balance delays every other group to it. Local trees below those gates, with or without a further level of
   buffers, made them later still and raised the clock network's estimate by 0.13 to 0.62 mW at the tree stage.
   `ogee_dfa` meets its target (53.75 against 54.4 mW).
-- Lanes are not in one placement region each (`lane_regions` in `signoff/pending`). Regions were tried in six
-  placements (`runs/power_recovery.rst`): stripes from the ingress to the merge held every lane in one region with
-  the mean register distance to the class map at 312 to 428 um, but doubled the placed wire length and left 3,166
-  global-route overflows; columns left the ingress and merge loops 23 ns short before repair. Release 2.0 is placed
-  as release 1.3, and `make lane-spread` (a report) finds lanes 0, 1, 2 and 4 of `ogee_dfa` and lanes 0, 1, 2, 3 and 5 of `ogee_dfa6` in more than one region, with the mean register distance to the class map at 451 to 678 um and 519 to 771 um.
+- Lanes are not in one placement region each (`lane_regions` in `signoff/pending`), because the regions cost the
+  power that release 2.0 recovers. Four region layouts were tried (`runs/power_recovery.rst`). The last, lane
+  columns with the class maps inside the lanes (commit 9ff4f20, not adopted), held every lane of both blocks in one
+  region with no global-route overflow, but raised the global-route wire length by 32% and the tree-stage power
+  estimate by 2.3 mW (`ogee_dfa`) and 2.8 mW (`ogee_dfa6`): a compact lane reaches every bank across the band through
+  the crossbar. Release 2.0 is placed as release 1.3, and `make lane-spread` (a report) finds lanes 0, 1, 2 and 4 of
+  `ogee_dfa` and lanes 0, 1, 2, 3 and 5 of `ogee_dfa6` in more than one region, with the mean register distance to
+  the class map at 451 to 678 um and 519 to 771 um.
 - Utilization falls below the band of 53% +- 1 point, to 51.17% with spares on `ogee_dfa` and 51.35% on `ogee_dfa6`
   (the sign-off's `placement` figure), once the clock cells go (`utilization_band` in `signoff/pending`). It is
   reported, not padded, and `make utilization` left `make signoff` with its fault.
@@ -216,6 +222,7 @@ Every target below builds `ogee_dfa` into `build/ogee_dfa/`, or the derivative w
 | `make power-breakdown` | the sign-off power table divided into clock, register, logic and SRAM groups |
 | `make utilization` | standard cells and macros over the core (a report since release 2.0) |
 | `make lane-spread` | each lane's distance from its class map and its placement regions (outside sign-off) |
+| `make power-estimate`, `make net-span` | a power estimate of a placed or tree-stage database with a sign-off run's peak activity, and its signal nets by length, to compare layouts (outside sign-off) |
 | `make port-sdc-check` | every port path's slack with the port-only constraints against the signed-off ones, each mode and corner |
 | `make spare-trial` | metal-only readiness trial on a copy of the final database, with `signoff --only frozen,routing` on it (outside sign-off) |
 | `make rc-fit` | rewrites `flow/rc.tcl` from a routed build's extraction (by hand; an input of placement) |
