@@ -464,9 +464,12 @@ runs met every limit, but the flow does not yet guard against these cases.
      - The ECO stage ends after three rounds whether or not the last one is clean, and sign-off passes any SRAM
        input between 0 and 0.05 ns. ``ogee_dfa6`` ended 1 ps above the aim.
      - medium
-     - Open. The stage must stop with an error when its last round leaves an SRAM input under 0.05 ns at fast,
-       a timing miss or an SRAM clock pin outside its window.
-     - ECO stage log (``after`` lines)
+     - Fixed after release 2.0. The stage stops with an error when its last round leaves a timing or electrical
+       miss, an SRAM input under 0.05 ns at fast or an SRAM clock pin outside its window, and keeps that database
+       as ``10_eco_unclean.odb``. On the routed databases of the release 2.0 development builds it wrote the same
+       DEF as before for both blocks; limited to one round (``ECO_ROUNDS=1``) on ``ogee_dfa``, it stopped with
+       the SRAM input at 0.030 ns.
+     - ECO stage log (``after`` lines and the stage's exit)
    * - 52
      - An SRAM input with under 1 ns of setup at slow gets no pad, and the SRAM lead of up to 0.40 ns takes time
        from exactly those paths. In ``ogee_dfa6`` three inputs are under 1 ns (0.957 ns at bank 3 ``A_DIN[18]``

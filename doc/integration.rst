@@ -614,8 +614,8 @@ Open items
        tree builder's root net) were written again by the ECO route without the segment that ends on a pin, and
        other nets could be routed through that space. Since release 2.0 the ECO stage writes these nets as fixed
        wiring for its route, which the router leaves as it is, and stops if the repair reaches a trunk net or a
-       trunk wire changes. The router's reason for dropping the segments was not found, and ``make patch`` still
-       puts saved trunk wires back after its route.
+       trunk wire changes; ``make patch`` holds them the same way. The router's reason for dropping the segments
+       was not found.
    * - reset bounds in the timing models
      - The maximum delay on ``core_rst_n`` and ``fabric_rst_n`` cannot be carried by a Liberty model, which keeps
        only the check at the first registers against the port's clock. The chip must apply the bound of the block's

@@ -1,6 +1,7 @@
 source flow/block.tcl
 source flow/liberty.tcl
 source flow/repair.tcl
+source flow/wires.tcl
 read_db $build_dir/9_route.odb
 
 # extraction at the sign-off corners
@@ -136,74 +137,6 @@ proc clock_fanouts {block} {
         dict set fanouts [$net getName] $fanout
     }
     return $fanouts
-}
-
-proc wire_geometry {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ops {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $opcode \
-            $odb::dbWireDecoder_PATH - \
-            $odb::dbWireDecoder_JUNCTION - \
-            $odb::dbWireDecoder_SHORT { lappend ops [list path [[$decoder getLayer] getName]] } \
-            $odb::dbWireDecoder_POINT { lappend ops [list point {*}[$decoder getPoint]] } \
-            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point {*}[$decoder getPoint_ext]] } \
-            $odb::dbWireDecoder_TECH_VIA { lappend ops [list via [[$decoder getTechVia] getName]] } \
-            $odb::dbWireDecoder_VIA { lappend ops [list via [[$decoder getVia] getName]] } \
-            $odb::dbWireDecoder_RECT {
-                set index [$decoder getJunctionId]
-                lappend ops [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
-            } \
-            $odb::dbWireDecoder_ITERM { lappend ops [list iterm [[$decoder getITerm] getName]] } \
-            $odb::dbWireDecoder_BTERM { lappend ops [list bterm [[$decoder getBTerm] getName]] } \
-            $odb::dbWireDecoder_RULE { lappend ops [list rule [[$decoder getRule] getName]] }
-    }
-    return $ops
-}
-
-# wire type
-# A wire is written again, path by path, with every path of the given type, and must keep its
-# geometry. The router leaves FIXED wiring alone and routes other nets clear of it.
-proc retype_wire {net type} {
-    set block [$net getBlock]
-    set before [wire_geometry [$net getWire]]
-    set saved [odb::dbWire_create $block]
-    $saved append [$net getWire]
-    odb::dbWire_destroy [$net getWire]
-    set decoder [odb::dbWireDecoder]
-    set encoder [odb::dbWireEncoder]
-    $decoder begin $saved
-    $encoder begin [odb::dbWire_create $net]
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        set rule {}
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
-            && [$decoder peek] == $odb::dbWireDecoder_RULE} {
-            $decoder next
-            set rule [$decoder getRule]
-        }
-        switch $opcode \
-            $odb::dbWireDecoder_PATH { $encoder newPath [$decoder getLayer] $type {*}$rule } \
-            $odb::dbWireDecoder_JUNCTION { $encoder newPath [$decoder getJunctionValue] $type {*}$rule } \
-            $odb::dbWireDecoder_SHORT { $encoder newPathShort [$decoder getJunctionValue] [$decoder getLayer] $type {*}$rule } \
-            $odb::dbWireDecoder_POINT { $encoder addPoint {*}[$decoder getPoint] } \
-            $odb::dbWireDecoder_POINT_EXT { $encoder addPoint {*}[$decoder getPoint_ext] } \
-            $odb::dbWireDecoder_VIA { $encoder addVia [$decoder getVia] } \
-            $odb::dbWireDecoder_TECH_VIA { $encoder addTechVia [$decoder getTechVia] } \
-            $odb::dbWireDecoder_RECT {
-                # the rectangle's offsets follow its opcode in the wire's data
-                set index [$decoder getJunctionId]
-                $encoder addRect {*}[lmap offset {0 1 2 3} {$saved getData [expr {$index + $offset}]}]
-            } \
-            $odb::dbWireDecoder_ITERM { $encoder addITerm [$decoder getITerm] } \
-            $odb::dbWireDecoder_BTERM { $encoder addBTerm [$decoder getBTerm] } \
-            default { error "eco: wire opcode $opcode of [$net getName] not handled" }
-    }
-    $encoder end
-    odb::dbWire_destroy $saved
-    if {[wire_geometry [$net getWire]] ne $before} {
-        error "eco: [$net getName] changed when written as $type"
-    }
 }
 
 # electrical misses that repair_design leaves
@@ -367,9 +300,14 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # extracts again. Nets that a round makes get no wire estimate (EST-0027), so the margins cover
 # them until the next extraction. Scan shift and capture are repaired as well, with their case
 # analysis lifted.
+# ECO_ROUNDS sets a lower limit for trials only.
+set rounds 3
+if {[info exists ::env(ECO_ROUNDS)]} {
+    set rounds $::env(ECO_ROUNDS)
+}
 set round 0
 set clean [timing_clean]
-while {(!$clean || [llength [sram_short]] > 0) && $round < 3} {
+while {(!$clean || [llength [sram_short]] > 0) && $round < $rounds} {
     incr round
     remove_fillers
     set cells_before [dict create]
@@ -554,3 +492,14 @@ report_timing_summary after
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
+
+# last round clean
+# The stage stops when its last round leaves a timing or electrical miss, an SRAM input under its
+# hold aim at fast, or an SRAM clock pin leading the latest register by more than its window. Its
+# database is then kept as 10_eco_unclean.odb, so that make does not take it for a result.
+set short [sram_short]
+if {!$clean || [llength $short] > 0} {
+    file rename -force $build_dir/10_eco.odb $build_dir/10_eco_unclean.odb
+    error [format "eco: round %d of %d left the design unclean: worst hold at an SRAM input %.3f ns, %d SRAM clock pins early" \
+        $round $rounds [sram_input_hold] [expr {[llength $short] / 2}]]
+}

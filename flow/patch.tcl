@@ -1,26 +1,9 @@
 source flow/block.tcl
+source flow/wires.tcl
 read_db $build_dir/base/final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set started [clock seconds]
-
-proc wire_geometry {wire} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ops {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        switch $opcode \
-            $odb::dbWireDecoder_PATH - \
-            $odb::dbWireDecoder_JUNCTION - \
-            $odb::dbWireDecoder_SHORT { lappend ops [list path [[$decoder getLayer] getName]] } \
-            $odb::dbWireDecoder_POINT - \
-            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point {*}[$decoder getPoint]] } \
-            $odb::dbWireDecoder_TECH_VIA { lappend ops [list via [[$decoder getTechVia] getName]] } \
-            $odb::dbWireDecoder_VIA { lappend ops [list via [[$decoder getVia] getName]] } \
-            $odb::dbWireDecoder_RECT { lappend ops rect }
-    }
-    return $ops
-}
 
 proc wire_layers {ops} {
     set layers {}
@@ -130,16 +113,18 @@ foreach name $touched {
 }
 puts "patch: $moved_guides guides of touched nets moved to Metal2 and Metal3"
 
-# clock rules lifted and the trunk held, as in the ECO stage
+# clock rules lifted and the trunk held as fixed wiring, as in the ECO stage
 set clock_rules {}
 set held {}
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL"} continue
     if {[$net getName] eq "core_clk" || [string match clock_trunk_* [$net getName]]} {
-        set saved [odb::dbWire_create $block]
-        $saved append [$net getWire]
-        dict set held [$net getName] $saved
+        if {[$net getWire] eq "NULL" || [$net getName] in $touched} {
+            error "patch: the change reached the trunk net [$net getName]"
+        }
+        dict set held [$net getName] [wire_geometry [$net getWire]]
+        retype_wire $net FIXED
         continue
     }
     lappend clock_rules $net $rule
@@ -152,11 +137,12 @@ detailed_route -output_drc $build_dir/11_patch_drc.rpt -verbose 1
 foreach {net rule} $clock_rules {
     $net setNonDefaultRule $rule
 }
-dict for {name saved} $held {
+dict for {name geometry} $held {
     set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    [odb::dbWire_create $net] append $saved
-    odb::dbWire_destroy $saved
+    retype_wire $net ROUTED
+    if {[wire_geometry [$net getWire]] ne $geometry} {
+        error "patch: the route changed the held net $name"
+    }
 }
 global_connect
 

@@ -18,7 +18,7 @@ $(BUILD)/cts.sum: FORCE
 $(BUILD)/route.sum: FORCE
 	$(call digest,flow/block.tcl flow/route.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/eco.sum: FORCE
-	$(call digest,flow/block.tcl flow/eco.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/eco.tcl flow/wires.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/final.sum: FORCE
 	$(call digest,flow/block.tcl flow/final.tcl flow/layout.py flow/liberty.tcl)
 

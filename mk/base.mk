@@ -44,7 +44,7 @@ $(BUILD)/patch_assignment.csv: $(BASE_DIR)/final.odb scripts/patch_assign.tcl
 
 # spares connected as assigned, touched nets routed again
 $(BUILD)/patch.sum: FORCE
-	$(call digest,flow/block.tcl flow/patch.tcl $(PATCH_ASSIGNMENT))
+	$(call digest,flow/block.tcl flow/patch.tcl flow/wires.tcl $(PATCH_ASSIGNMENT))
 
 patch: $(BUILD)/11_patch.odb
 $(BUILD)/11_patch.odb: $(BASE_DIR)/final.odb $(BUILD)/patch.sum

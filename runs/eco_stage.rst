@@ -193,3 +193,41 @@ The development builds at commit b5e25cf (``make signoff THREADS=6 SIGNOFF_ARGS=
 stage without any trunk rewrite, and the ``signoff`` run of ``ogee_dfa6`` passed ``routing``, ``lvs`` and ``drc``.
 Both builds failed only ``rebuilt``, whose views had been committed before; they were stopped during the own checks
 for the next change, and the release 2.0 builds below in ``runs/release_2_0.rst`` give the full results.
+
+Last round held to clean, and the patch's trunk (after release 2.0)
+-------------------------------------------------------------------
+
+The ECO stage ran its three rounds whether or not the last one was clean (design review, row 51). It now stops with
+an error when its last round leaves a setup or hold miss at either corner, a slew or capacitance miss, a clock pin
+over its slew limit, an SRAM input under 0.05 ns of hold at fast, or an SRAM clock pin that leads the latest register
+by more than 0.40 ns; the database of that round is kept as ``10_eco_unclean.odb``, so that make does not take it
+for the stage's result. The wire procedures that hold the trunk as fixed wiring moved to ``flow/wires.tcl``, which the
+metal-only patch now sources too.
+
+.. list-table:: ECO stage after the change, on the routed databases of the release 2.0 development builds (commit
+   4e0b006), six threads
+   :header-rows: 1
+
+   * - Run
+     - Last round
+     - Result
+   * - ``ogee_dfa``, three rounds
+     - round 3: setup +0.147 ns at slow, hold +0.055 ns at fast, SRAM inputs +0.060 ns, 0 electrical misses
+     - passes; final DEF equal to the development build's and the release's (SHA-1 b77277ab, comments aside)
+   * - ``ogee_dfa6``, three rounds
+     - round 3: setup +0.120 ns, hold +0.051 ns, SRAM inputs +0.051 ns, 0 electrical misses
+     - passes; final DEF equal (SHA-1 b2282323)
+   * - ``ogee_dfa``, ``ECO_ROUNDS=1`` (three threads)
+     - round 1: SRAM inputs +0.030 ns, 2 capacitance misses
+     - stops: ``eco: round 1 of 1 left the design unclean: worst hold at an SRAM input 0.030 ns, 0 SRAM clock
+       pins early``; ``10_eco_unclean.odb`` written, no ``10_eco.odb``
+
+``ECO_ROUNDS`` lowers the round limit for such trials only; the flow runs three.
+
+``make patch`` put saved trunk wires back after its route, as the ECO stage did before release 2.0. It now writes
+``core_clk`` and the ``clock_trunk_*`` nets as fixed wiring for its detailed route and as routed wiring after it, and
+stops if the change reaches one of them or the route changes one. On the release 1.2 layout rebuilt for release 1.3's
+null-beat patch (``flow/patch_ogee_dfa.csv``, three threads), the patch connected 11 spares over 35 connections and
+routed the 33 touched nets with 0 router markers and 0 antenna violations; the router moved 7 other nets, as before,
+and no trunk net differs from the base. The patched layout is not the one released as 1.3, whose masks stay buildable
+from that release's commit.

@@ -22,9 +22,11 @@ From a clean clone of that commit with an empty `build/`, one uninterrupted `mak
 PASS (32 checks) with every own check passing; `signoff run --release` then gave SIGNOFF PASS and `make handoff`
 wrote the hand-off. Both layouts equal, DEF for DEF, those of the builds at commit 4e0b006 and of a first release
 attempt at commit 1de7435, which failed only `record` because that commit's `runs/signoff.csv` was stale.
-Commits after the release change records, scripts outside the flow and the pictures script's options; the
-flow's inputs are those of commit 82326a3, apart from the lane-column trial of commit 9ff4f20, which the next
-commit took back.
+Commits after the release change records, scripts outside the flow and the pictures script's options, and the
+metal-only patch. The flow's inputs are those of commit 82326a3 apart from the ECO stage, which now stops when its
+last round is not clean and takes its wire procedures from `flow/wires.tcl`: run again on the routed databases of
+the development builds, it wrote the same DEF for both blocks (`runs/eco_stage.rst`). The lane-column trial of
+commit 9ff4f20 was taken back by the next commit.
 
 Release 1.3 (`ogee_dfa` at commit 815fd06, `ogee_dfa6` at commit 1b22d8c, `runs/release_1_3.rst`, with its figures)
 stays buildable from its own commits; releases 1.0 to 1.2 are recorded in `runs/release_1_0.rst` to
@@ -76,15 +78,15 @@ Open items and known weaknesses, for both blocks unless named:
 - The detailed route before the ECO stage meets its aim of 0.1 ns from met on `ogee_dfa` (+0.008 ns at slow) and
   misses it on `ogee_dfa6` (-0.278 ns), from the same coupling on long Metal5 nets as before; `pre_eco_route_slack`
   stays pending with the new figures, and the ECO stage closes setup.
-- The review of the late clock and ECO changes (`doc/design_review.rst`, rows 46 to 53) leaves five cases open,
+- The review of the late clock and ECO changes (`doc/design_review.rst`, rows 46 to 53) leaves four cases open,
   though the release runs meet every limit: a gate whose enable comes from a port could miss setup with a long
   delay chain behind it (46); an ECO clock slew buffer ahead of one register sets `ogee_dfa6`'s skew at 0.550 ns,
   0.405 ns without it (49); the SRAM clock balance and the SRAM input pads share an ECO round, so both blocks reach
-  the hold aim only in the third and last round (50); the ECO stage ends after three rounds without failing when
-  the last is not clean (51); and antenna repair on the fixed trunk would stop the stage (53).
-- The router's dropping of trunk segments is now kept out of the layout by holding the trunk as fixed wiring; its
-  cause was not found, and `make patch` still puts saved trunk wires back after its own route, as the ECO stage did
-  before release 2.0.
+  the hold aim only in the third and last round (50); and antenna repair on the fixed trunk would stop the stage
+  (53). Since release 2.0 the ECO stage stops when its last round is not clean (51, fixed; same DEF on both
+  development builds, `runs/eco_stage.rst`).
+- The router's dropping of trunk segments is kept out of the layout by holding the trunk as fixed wiring, in the ECO
+  stage and, since release 2.0, in `make patch`; its cause was not found.
 - The EM check reads the technology LEF's single cut value as current per cut, as the kit's SG13G2 Process
   Specification (Rev. 1.2, section 2.15) gives it; read per square micron of cut area, the busiest via arrays would
   exceed the limit (`make reports`). This is listed as a risk for the chip owner.
