@@ -368,7 +368,9 @@ column attempt above removed:
 - The class maps stand in the middle of their lanes' halves of the band. On the center line, the maps of lanes 0 and 3
   stood back to back and together walled off 413 um of the line. In the first try, 749 of the 751 global-route
   overflows of ``ogee_dfa`` lay in the 600 by 400 um around that pair, the router dropped the trunk's non-default
-  rule, and the clock latency on the global routes reached 3.38 ns.
+  rule, and the clock latency on the global routes reached 3.38 ns. ``ogee_dfa6``, whose map pairs stood side by
+  side, needed 45 extra global-route iterations and kept 6 overflows after the repair's incremental route, with
+  setup at -3.54 ns.
 
 .. list-table:: Lane columns against release 2.0 (development builds of commit 4e0b006)
    :header-rows: 1
