@@ -52,16 +52,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # asynchronous resets
-# Both resets are asserted asynchronously to their clocks and released through a synchronizer,
-# so they carry a bound within one period of their own clock instead of an input delay.
+# core_rst_n is sampled on assertion and on release by plain flip-flops, and fabric_rst_n is
+# asserted asynchronously and released through a synchronizer. Either may arrive at any time, so
+# each carries a bound within one period of its own clock instead of an input delay.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_max_delay -ignore_clock_latency -from [get_ports fabric_rst_n] $fabric_period
 # a synchronizer or a held reset takes any arrival, so the resets have no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # scan ports
-# No chain shifts with scan_en at 0, but the last flip-flop of each chain still drives its scan_out,
-# so the scan data ports keep the shift mode's share of the period (30%) against their chain's clock.
+# No chain shifts with scan_en at 0, and test_mode at 0 holds every scan_out at 0 through its gate,
+# so the scan_out budget times no path here. The scan data ports still keep the shift mode's share
+# of the period (30%) against their chain's clock.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set core_scan_budget [expr {0.3 * $core_period}]

@@ -317,11 +317,12 @@ load. The shares below are of the period in each mode.
      - maximum delay of 40 ns
 
 ``scan_en`` and ``test_mode`` are held at 0 in ``func``, and at 0 and 1 in ``capture``. The scan data ports keep the
-shift mode's share of the period in ``func`` and ``capture``, because the last register of each chain still drives its
-``scan_out`` there. The resets carry a maximum delay of one period of their own clock, ignoring clock latency, and no
-hold requirement, because a synchronizer or a held reset takes any arrival. The paths between the two clocks are held
-to one ``core_clk`` period, also without clock latency or hold, so that a Gray pointer changes by one bit at its
-receiver.
+shift mode's share of the period in ``func`` and ``capture``. Every ``scan_out`` leaves through its gate with
+``test_mode``, so in ``func`` it is held at 0 and its budget times no path, and in ``capture`` the last register of
+each chain drives it through that gate. The resets carry a maximum delay of one period of their own clock, ignoring
+clock latency, and no hold requirement, because a synchronizer or a held reset takes any arrival. The paths between
+the two clocks are held to one ``core_clk`` period, also without clock latency or hold, so that a Gray pointer changes
+by one bit at its receiver.
 
 Resets
 ======

@@ -113,7 +113,7 @@ from the mean clock arrival at the port registers. Every input is driven by an s
    * - ``test_mode``
      - in
      - 1
-     - 1 in ``shift`` and ``capture``, bypasses the core reset synchronizer
+     - 1 in ``shift`` and ``capture``, bypasses both reset synchronizers
    * - ``scan_in``
      - in
      - 8
@@ -179,7 +179,11 @@ Within one stream, records leave in the order of the stream's bytes, dropped bea
 byte looked up at offset ``n`` gives at most one record, with offset ``n``. Between streams the order is free to
 software. The testbench also holds the design to two cycle-level rules of the specification (sections "Pick" and
 "Report path"): within a lane, ready streams are picked in rotation starting after the last pick, and the merge
-visits its queues in rotation, so two lanes fed alike give the same record sequence.
+visits its queues in rotation, so two lanes fed alike give the same record sequence, apart from the lane bits of the
+stream ID. Two lanes are fed alike when they start from the same state, get the same beats a fixed number of cycles
+apart, hold the same class map and the same transition entries apart from the bank number, and meet no bank
+conflict. The ingress takes one beat a cycle, so two lanes never get a beat in the same cycle, and a bank conflict
+between lanes changes their timing.
 
 Contention and special cases
 ============================
@@ -196,6 +200,8 @@ Contention and special cases
    * - a transition write and a read of the same entry by another lane, requested in the same cycle
      - The read returns the old or the new entry, whichever the arbiter takes first (order free). A read granted in
        any later cycle returns the new entry.
+   * - writes of one transition entry or class word from different streams
+     - The word of the write applied last stays. Which write is last is free.
    * - transition write and the writing lane's own lookups
      - The lane applies the write only after all its lookups in flight have returned, so its own later lookups see
        the new entry.
@@ -265,9 +271,10 @@ Resets
      - Report port
    * - ``core_rst_n`` alone
      - ``s_axis_tready`` is 0 from the third rising edge of ``core_clk`` after ``core_rst_n`` falls, one edge before
-       the logic behind it is cleared, and may rise at the fourth rising edge after ``core_rst_n`` rises. Beats held
-       in the block are lost. Every stream is halted and the SRAM contents are kept.
-     - Records already in the report FIFO can still be delivered for about 4 ``core_clk`` plus 3 ``fabric_clk``
+       the logic behind it is cleared, and rises at the fourth rising edge after ``core_rst_n`` rises, or at the
+       fifth where the release is sampled one edge late. Beats held in the block are lost. Every stream is halted
+       with rule set 0, and its applied and skipped counts are cleared. The SRAM contents are kept.
+     - Records already in the report FIFO can still be presented for at most 4 ``core_clk`` plus 3 ``fabric_clk``
        cycles after ``core_rst_n`` falls. A beat presented by then completes its handshake unchanged. The other
        records are lost, and ``m_axis_tvalid`` then stays 0 until a record written after the reset arrives.
    * - ``fabric_rst_n`` alone
@@ -280,8 +287,11 @@ Resets
      - as for ``fabric_rst_n`` alone, with no record from before either reset
 
 The flush ends within 16 ``fabric_clk`` cycles after both resets have ended. No record is delivered twice, and no
-record that a flush discards is delivered later. In ``test_mode`` the core reset acts in the cycle it is applied,
-without the synchronizer.
+record that a flush discards is delivered later.
+
+In ``test_mode`` both reset synchronizers are bypassed. ``s_axis_tready`` is 0 from the first rising edge of
+``core_clk`` at which ``core_rst_n`` is low, a beat taken at that edge is lost, and ``s_axis_tready`` rises at the
+first edge after ``core_rst_n`` rises.
 
 .. list-table:: First cycle after each reset
    :header-rows: 1
@@ -304,6 +314,7 @@ Verification notes
 
 The testbench compares, for each stream, the sequence of records with a reference model and leaves the order between
 streams free, except in the pick-order, merge-order and twin-lane checks named above and one more check of the
-first-class run, in which every lane is fed alike after a core reset and must give the same records as lane 0. A reset
-is applied for its minimum length with both clocks running. The random-table run measures the
-bytes looked up per lane per 1000 core cycles over the five lanes, which must reach 600.
+first-class run. After a core reset it runs the same sequence of stream starts, drop markers, a one-command packet
+and single bytes on each lane in turn, one lane at a time, and every lane must give records of the same kinds and
+slots, in the same order, as lane 0. A reset is applied for its minimum length with both clocks running. The
+random-table run measures the bytes looked up per lane per 1000 core cycles over the five lanes, which must reach 600.

@@ -66,8 +66,9 @@ Lookup
 ------
 
 The state of a stream is a base ``{bank[2:0], row[8:0]}``, a rule set, a 40-bit byte offset and a halted flag.
-For the byte value ``v`` at offset ``n`` the class is ``c = cmap[v][7:0]`` for rule set 0 and ``cmap[v][15:8]`` for
-rule set 1. The lookup reads bank ``bank`` at row ``(row + c) mod 512`` and gets the entry ``e``.
+The offset wraps to 0 after 2^40 bytes. For the byte value ``v`` at offset ``n`` the class is ``c = cmap[v][7:0]``
+for rule set 0 and ``cmap[v][15:8]`` for rule set 1. The lookup reads bank ``bank`` at row ``(row + c) mod 512`` and
+gets the entry ``e``.
 
 .. list-table:: Lookup outcome
    :header-rows: 1
@@ -119,9 +120,11 @@ Lane pipeline
 =============
 
 Each lane owns one request register towards the crossbar. A stream can issue its next byte four cycles after the
-previous one when its requests are granted at once, so four streams keep a lane busy in every cycle. A byte is picked
-in the cycle before its request is presented, and the update cycle of one byte is the pick cycle of the stream's next
-byte.
+previous one when its requests are granted at once, so four streams keep a lane busy in every cycle. A step takes
+longer when the stream waits for a bank, for its next class behind a first read or displaced prefetch of another
+stream of its lane, for the pick behind another stream of its lane, for room in the lane's match queue, or while a
+configuration beat stops the lane. A byte is picked in the cycle before its request is presented, and the update cycle
+of one byte is the pick cycle of the stream's next byte.
 
 .. list-table:: Lookup of one byte, picked in cycle P and granted in cycle t
    :header-rows: 1
@@ -241,6 +244,8 @@ TKEEP is skipped and counted as skipped.
      -
      - skipped
 
+Bits outside a command's fields are ignored.
+
 A configuration beat at the head of any stream buffer of a lane stops the lane from picking. Once no item is in
 flight and the request register is empty, the lane applies one command in three cycles. In the first cycle it selects
 the lowest slot that has a configuration beat at its head, in the second it decodes the command, and in the third it
@@ -334,9 +339,10 @@ Gray-coded pointers and two-flop synchronizers. Its read side loads the report o
 two to four ``fabric_clk`` edges later if the output register is free. A beat in the output register stays unchanged
 until ``m_axis_tready`` accepts it.
 
-When the FIFO is full the merge stalls, the match queues fill, the lanes stop picking, the stream buffers fill and
-``s_axis_tready`` falls. Eight words cover the pointer round trip of about three cycles of each clock (56 ns, 5.6
-fabric cycles), so the read side can deliver one record per ``fabric_clk`` cycle without a gap.
+While the FIFO is full, the merge output register holds one record. The merge then stalls, the match queues fill, the
+lanes stop picking, the stream buffers fill and ``s_axis_tready`` falls. Eight words cover the pointer round trip of
+about three cycles of each clock (56 ns, 5.6 fabric cycles), so the read side can deliver one record per
+``fabric_clk`` cycle without a gap.
 
 Clocks
 ======
@@ -358,7 +364,8 @@ Clocks
      - 10.0 ns, 40 ns in shift
      - report FIFO read side, report output register
 
-The clocks are asynchronous. The only crossings are the report FIFO pointers, the flush handshake and the resets, and
+The clocks are asynchronous. Either clock may run at any frequency up to its rated one, at any ratio to the other, and
+may pause outside a reset. The only crossings are the report FIFO pointers, the flush handshake and the resets, and
 each goes through a two-flop synchronizer. Clock gates are placed on wide register groups with a common enable: stream
 buffer beats, FIFO words, match queue words and stream offsets. Each gate takes ``scan_en`` on its test enable.
 
@@ -382,12 +389,13 @@ Resets
      - low for 4 ``fabric_clk`` cycles, both clocks running
 
 ``s_axis_tready`` is low from the third rising edge of ``core_clk`` after ``core_rst_n`` falls, and the core logic is
-cleared at the fourth, so the port closes its handshake one edge before the logic behind it clears. After
-``core_rst_n`` rises, the internal reset ends at the third edge and ``s_axis_tready`` rises at the fourth. Registers
-that drive SRAM pins change only at clock edges, so no SRAM word changes because of a reset, and no asynchronously
-reset flip-flop feeds an SRAM pin. Data-only storage (stream buffers, match queue words, FIFO words, bank output data)
-is not reset, and neither is the FIFO write pointer, which only the flush clears. In ``test_mode`` the core reset
-synchronizer is bypassed and the reset follows ``core_rst_n``.
+cleared at the fourth, so the port closes its handshake one edge before the logic behind it clears. The internal
+reset ends at the third edge after ``core_rst_n`` rises, and ``s_axis_tready`` rises at the fourth rising edge after
+``core_rst_n`` rises, or at the fifth where the release is sampled one edge late. Registers that drive SRAM pins
+change only at clock edges, so no SRAM word changes because of a reset, and no asynchronously reset flip-flop feeds
+an SRAM pin. Data-only storage (stream buffers, match queue words, FIFO words, bank output data)
+is not reset, and neither is the FIFO write pointer, which only the flush clears. In ``test_mode`` both reset
+synchronizers are bypassed, and each reset follows its port.
 
 The internal reset lasts as long as ``core_rst_n`` is low, shifted by three edges, and because the assertion is
 sampled it may start one cycle late. Eight cycles therefore give at least seven cycles of internal reset, which
@@ -403,10 +411,10 @@ length. Four fabric cycles cover the two release stages with two cycles to spare
      - Core side
      - Fabric side
    * - core alone
-     - Every stream halted. Stream buffers, skid buffer, match queues, error queue and lane pipelines are emptied,
-       and the SRAM contents are kept. ``s_axis_tready`` is low during the internal reset. The FIFO write side
-       enters the flush.
-     - Records already in the FIFO can still be delivered for about 4 ``core_clk`` plus 3 ``fabric_clk`` cycles
+     - Every stream is halted with rule set 0, and its applied and skipped counts are cleared. Stream buffers,
+       skid buffer, match queues, error queue and lane pipelines are emptied, and the SRAM contents are kept.
+       ``s_axis_tready`` is low during the internal reset. The FIFO write side enters the flush.
+     - Records already in the FIFO can still be presented for at most 4 ``core_clk`` plus 3 ``fabric_clk`` cycles
        after ``core_rst_n`` falls, until the flush request reaches the read side. The beat in the output register
        completes its handshake, the read side flushes, and ``m_axis_tvalid`` stays low until new records arrive.
    * - fabric alone
@@ -502,8 +510,9 @@ chain 7 holds ``fabric_clk`` registers, so no chain crosses domains, and no chai
 The chains are stitched in the layout flow. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread. The
 scan port budget (12 ns in and out of the 40 ns period) applies in ``shift``. In ``func`` and ``capture``,
 ``scan_en`` and ``test_mode`` are held by case analysis, and the scan data ports keep the same share of the period,
-2.6 ns on ``core_clk`` and 3.0 ns on ``fabric_clk``, because the last register of each chain still drives its
-``scan_out`` there.
+2.6 ns on ``core_clk`` and 3.0 ns on ``fabric_clk``. Every ``scan_out`` leaves through a gate with ``test_mode``, so
+in ``func`` it is held at 0 and its budget times no path, and in ``capture`` the last register of each chain drives
+it through that gate.
 
 Floorplan and clocking
 ======================
@@ -638,7 +647,7 @@ on Metal1 to Metal5.
      - on the three trunk pairs at W/6, W/2 and 5W/6, 12 um wide and 10 um deep, on the north and on the south edge,
        where the chip's TopMetal2 rails cross, one pair at each tap
    * - core straps
-     - Metal5, 4 um wide, each rail at 50 um pitch, joined to the trunks
+     - Metal5, 2.4 um wide, each rail at 30.24 um pitch (eight rows), joined to the trunks
    * - rail feeds
      - TopMetal1, 4 um wide, 30 um either side of each trunk pair, and one more pair 40 um inside each side of the
        core, joined down to the Metal1 rails
@@ -704,8 +713,8 @@ still exceed the limit (see the EM report of ``make reports``). That reading is 
 Peak power was estimated at 80 to 100 mW for six lanes, of which the SRAMs take about 35 mW. Five lanes draw less,
 and the grid is sized for 100 mW. At 100 mW and 1.08 V each rail draws 92.6 mA at peak and 115.7 mA at 1.25 times
 peak, so each of the six taps of a rail carries about 15.4 mA and 19.3 mA when they share it evenly. A resistive model
-of the mesh under uniform load puts at most 20 mA into a tap, 16.5 mA into a trunk and 1.5 mA into a Metal5 strap at
-1.25 times peak, with 10 mV of drop. A 12 um trunk then carries at most 1.7 mA/um and a 4 um Metal5 strap 0.38 mA/um,
+of the mesh under uniform load puts at most 20 mA into a tap, 16.5 mA into a trunk and 0.9 mA into a Metal5 strap at
+1.25 times peak, with 10 mV of drop. A 12 um trunk then carries at most 1.7 mA/um and a 2.4 um Metal5 strap 0.38 mA/um,
 below even the limits at peak (7.2 and 0.96 mA/um), which leaves room for the SRAM rows drawing more than their share.
 These currents are estimates until the peak run gives the power on the final netlist.
 

@@ -26,8 +26,9 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # scan data ports in func and capture
-# The locked entry gives these ports a driver and load only. The last register of each chain still
-# drives scan_out there, so the specification holds them to the shift mode's share of the period.
+# The locked entry gives these ports a driver and load only. The specification holds them to the
+# shift mode's share of the period. In func test_mode holds every scan_out at 0 through its gate,
+# and in capture the last register of each chain drives it through that gate.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture"]
