@@ -397,9 +397,10 @@ runs met every limit, but the flow does not yet guard against these cases.
      - The utilization band of 53% +- 1 point is not tied to a stage, and removing clock cells could take the
        final figure below it.
      - medium
-     - The final database is measured and falls to about 51%; it is reported (``utilization_band`` pending row),
-       not padded.
-     - ``make utilization``, signoff
+     - The placed database is held to the outline's placement figure of 47.2% within 2 points in CI, and the final
+       database to the band in ``make signoff``. The final database falls to about 51% and fails the band
+       (``utilization_band`` pending row). It is not padded.
+     - ``make check-floorplan``, ``make utilization``, signoff
    * - 43
      - Shared logic is only softly kept out of the regions and may drift, so bank output registers may move
        away from ``DOUT``.

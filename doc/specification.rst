@@ -546,11 +546,20 @@ the clock tree, hold buffers and timing repair, which on this kit add 15 to 20%.
      - 2,946,619 um2
    * - core as placed, 2,108.64 x 1,398.60 um
      - 2,949,144 um2
+   * - placement figure: (1,022,473 / 1.2 + 539,235) um2 / 2,949,144 um2
+     - 47.2%
 
 The die is exactly 3:2 in steps of two rows (7.56 um). The core is inset by three rows (11.34 um) at the top and
 bottom and by 24 sites (11.52 um) at the sides. The smallest such die whose core holds the area above, and fits the
 north bank row with its channels and corners, is 2,131.92 x 1,421.28 um. At the first placement the standard cells
 take 883,852 um2, scan flip-flops and placement repair included, and cells and macros fill 48.3% of the core.
+
+The utilization is held at two stages. The placed design holds the cells before the growth of the tree, hold
+buffers and repair, so with the macros taking a share ``m`` of the core it must fill ``m + (53% - m) / 1.2`` of the
+core, 47.2% at five lanes and six, within 2 points. Placement repair and the spare cells are drawn from the reserve
+at placement and take part of that tolerance. The final layout, spares included and without them, must fill 53% of
+the core within 1 point. ``make check-floorplan`` holds the placed database to the first figure in CI, and ``make
+utilization`` the final database to the second in ``make signoff``.
 
 The transition banks stand flush with the north edge (three, R0, pins facing south) and with the south edge (two,
 MX, pins facing north). Lanes 0 to 2 form the north row of the band between the bank rows and lanes 3 and 4 the south
@@ -1177,6 +1186,8 @@ The figures are those of the first ogee_dfa6 build.
      - 3,514,383 um2
    * - core as placed, 2,301.60 x 1,527.12 um
      - 3,514,819 um2
+   * - placement figure: (1,215,541 / 1.2 + 647,082) um2 / 3,514,819 um2
+     - 47.2%
 
 The die is 2,324.70 x 1,549.80 um (3,602,820 um2), exactly 3:2 in steps of two rows, with the core inset by three
 rows at the top and bottom and by 24 sites at the sides. ``ogee_dfa`` measures 2,131.92 x 1,421.28 um.

@@ -1,7 +1,7 @@
 # own checks, beside signoff
 
 CHECKS_DIR ?= $(BUILD)/checks
-OWN_CHECKS := fourstate scan-shift clock-tree em sram-reset-cone model-check spares port-sdc-check pin-check
+OWN_CHECKS := fourstate scan-shift clock-tree em sram-reset-cone model-check spares utilization port-sdc-check pin-check
 
 FOURSTATE_NETLIST ?= $(BUILD)/final.v
 SCAN_NETLIST ?= $(BUILD)/final.v
@@ -46,8 +46,7 @@ sram-reset-cone:
 	done
 
 # standard cells and macros over the core of the final database
-# Not an own check of make signoff: release 2.0 falls below the band of 53% +- 1 point once the
-# clock cells go, and the band is an open item rather than a reason to pad.
+# standard cells and macros within 53% +- 1 point of the core
 utilization:
 	UTILIZATION_ODB=$(UTILIZATION_ODB) openroad -exit -no_init -threads $(THREADS) scripts/utilization.tcl
 

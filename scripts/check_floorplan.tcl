@@ -63,10 +63,19 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+
+# placement figure of the 53% outline
+# The outline holds the cells with a 20% reserve for the tree, hold buffers and repair, so before
+# that growth the cells fill (53% - macros) / 1.2 of the core.
+set macro_share [expr {100.0 * $macro_area / $core_area}]
+set planned [expr {$macro_share + (53.0 - $macro_share) / 1.20}]
+set tolerance 2.0
+puts [format "utilization: %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $utilization $cell_area $macro_area $core_area]
-if {$utilization > 60.0} {
-    fail [format "utilization %.1f%% is over 60%%" $utilization]
+puts [format "utilization: placement figure of the 53%% outline %.2f%% +- %.1f points, %+.2f points" \
+    $planned $tolerance [expr {$utilization - $planned}]]
+if {abs($utilization - $planned) > $tolerance} {
+    fail [format "utilization %.2f%% is outside %.2f%% +- %.1f points" $utilization $planned $tolerance]
 }
 
 # macro rows and orientation

@@ -180,6 +180,14 @@ says = "grid segments or vias above 60% of the DC limit"
 release = true
 needs = ["build/ogee_dfa6/final.odb"]
 
+# unconnected buffers worth 3% of the core added to the placed database
+[[fault]]
+name = "utilization_overfull"
+build = "BLOCK=ogee_dfa6 openroad -exit -no_init -threads 1 tests/cases/utilization_overfull.tcl"
+command = "BLOCK=ogee_dfa6 CHECK_DB=$(ls build/faults/utilization_overfull.odb 2>/dev/null || echo build/ogee_dfa6/5_place.odb) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl"
+says = "is outside"
+needs = ["build/ogee_dfa6/5_place.odb"]
+
 # s_axis_tvalid one track off its release 1.3 place in the built abstract
 [[fault]]
 name = "pin_moved"

@@ -17,16 +17,30 @@ plan in `doc/design_review.rst`, and its integration into the chip in `doc/integ
 
 ## Status
 
-**Release 2.0 is the signed-off release of both blocks, at commit 82326a3**, recorded in `runs/release_2_0.rst`.
-From a clean clone of that commit with an empty `build/`, one uninterrupted `make signoff` per block gave SIGNOFF
-PASS (32 checks) with every own check passing; `signoff run --release` then gave SIGNOFF PASS and `make handoff`
-wrote the hand-off. Both layouts equal, DEF for DEF, those of the builds at commit 4e0b006 and of a first release
-attempt at commit 1de7435, which failed only `record` because that commit's `runs/signoff.csv` was stale.
-Commits after the release change records, scripts outside the flow and the pictures script's options, and the
-metal-only patch. The flow's inputs are those of commit 82326a3 apart from the ECO stage, which now stops when its
-last round is not clean and takes its wire procedures from `flow/wires.tcl`: run again on the routed databases of
-the development builds, it wrote the same DEF for both blocks (`runs/eco_stage.rst`). The lane-column trial of
-commit 9ff4f20 was taken back by the next commit.
+**Release 2.0 is not signed off.** Four rows stand in `signoff/pending`, and the design is not signed off while any
+row stands there. Each is a target that release 2.0 misses on at least one block:
+
+| Pending row | Target | `ogee_dfa` | `ogee_dfa6` |
+|---|---|---|---|
+| `utilization_band` | 53% +- 1 point of the core, final layout with spares | 51.17% | 51.35% |
+| `peak_power_ogee_dfa6` | peak power 10% below release 1.3 (54.4 / 66.8 mW) | 53.75 mW, met | 67.04 mW |
+| `lane_regions` | every lane in one placement region | 1 of 5 lanes | 1 of 6 lanes |
+| `pre_eco_route_slack` | detailed route before the ECO stage within 0.1 ns of met, slow | +0.008 ns, met | -0.278 ns |
+
+Release 2.0, at commit 82326a3 and recorded in `runs/release_2_0.rst`, is the best layout of both blocks and the one
+that the hand-off carries. From a clean clone of that commit with an empty `build/`, one uninterrupted
+`make signoff` per block gave SIGNOFF PASS (32 checks) with every own check of that commit passing; `signoff run
+--release` then gave SIGNOFF PASS and `make handoff` wrote the hand-off. The `signoff` command does not judge the four
+targets above, and at that commit `make utilization` was a report. It is an own check of `make signoff` again, so
+`make signoff` fails on the release 2.0 layout of both blocks. Both layouts equal, DEF for DEF, those of the builds
+at commit 4e0b006 and of a first release attempt at commit 1de7435, which failed only `record` because that commit's
+`runs/signoff.csv` was stale.
+
+Commits after the release change records, documents, scripts outside the flow, the pictures script's options, the
+metal-only patch and the utilization checks. The flow's inputs are those of commit 82326a3 apart from the ECO stage,
+which now stops when its last round is not clean and takes its wire procedures from `flow/wires.tcl`: run again on
+the routed databases of the development builds, it wrote the same DEF for both blocks (`runs/eco_stage.rst`). The
+lane-column trial of commit 9ff4f20 was taken back by the next commit.
 
 Release 1.3 (`ogee_dfa` at commit 815fd06, `ogee_dfa6` at commit 1b22d8c, `runs/release_1_3.rst`, with its figures)
 stays buildable from its own commits; releases 1.0 to 1.2 are recorded in `runs/release_1_0.rst` to
@@ -73,8 +87,8 @@ Open items and known weaknesses, for both blocks unless named:
   `ogee_dfa` and lanes 0, 1, 2, 3 and 5 of `ogee_dfa6` in more than one region, with the mean register distance to
   the class map at 451 to 678 um and 519 to 771 um.
 - Utilization falls below the band of 53% +- 1 point, to 51.17% with spares on `ogee_dfa` and 51.35% on `ogee_dfa6`
-  (the sign-off's `placement` figure), once the clock cells go (`utilization_band` in `signoff/pending`). It is
-  reported, not padded, and `make utilization` left `make signoff` with its fault.
+  (the sign-off's `placement` figure), once the clock cells go (`utilization_band` in `signoff/pending`). It is not
+  padded, and `make utilization`, an own check of `make signoff`, fails on it (`runs/utilization_checks.rst`).
 - The detailed route before the ECO stage meets its aim of 0.1 ns from met on `ogee_dfa` (+0.008 ns at slow) and
   misses it on `ogee_dfa6` (-0.278 ns), from the same coupling on long Metal5 nets as before; `pre_eco_route_slack`
   stays pending with the new figures, and the ECO stage closes setup.
@@ -122,6 +136,7 @@ from the builds at commit 4e0b006, whose layout the release runs rebuilt. Releas
 | static IR drop at the peak workload | <= 1.6% | 0.35% (3.8 mV) | 0.44% (4.8 mV) | signoff |
 | supply EM at 1.25 x peak power | <= 60% of DC limit | 31.4% (1.3: 34.7%) | 29.7% (1.3: 34.6%) | `make em` |
 | utilization with spares | 53% +- 1 point | 51.17% (pending) | 51.35% (pending) | signoff `placement` |
+| utilization at placement, with spares | 47.2% +- 2 points | 48.76% | 48.99% | `make check-floorplan`, builds at commit 75d5ff2 |
 | outline goal, die area | locked | 3,030,055 um2 (2131.92 x 1421.28 um) | 3,602,820 um2 (2324.70 x 1549.80 um) | signoff `goals` |
 | pins and outline | release 1.3's | 171 pins and the outline match release 1.3's LEF (the LEF file is equal) | 171 pins and the outline match release 1.3's LEF (the LEF file is equal) | `make pin-check` |
 | final netlist against the RTL | equal | `equiv` and `rtl` pass | `equiv` and `rtl` pass | signoff |
@@ -217,19 +232,19 @@ Every target below builds `ogee_dfa` into `build/ogee_dfa/`, or the derivative w
 | `make handoff` | views and reports collected in `build/ogee_dfa/handoff/` |
 | `make pictures` | layout and clock tree pictures of the final database |
 | `make signoff` | the whole chain, the `signoff` run and every own check in the same call |
-| `make own-checks` | four-state reset simulation, scan shift through every chain, clock tree and trunk, electromigration, SRAM input cones, timing models against the block, spare cells, port-only constraints against the signed-off ones, pins and outline against release 1.3 |
+| `make own-checks` | four-state reset simulation, scan shift through every chain, clock tree and trunk, electromigration, SRAM input cones, timing models against the block, spare cells, utilization, port-only constraints against the signed-off ones, pins and outline against release 1.3 |
 | `make spares` | every planned spare placed and kept, the used ones connected as assigned, the rest tied and unloaded, and every register within 160 um of a group |
 | `make gds-xor` | the final GDS against the base's, layer by layer, for a metal-only change (outside sign-off) |
 | `make pin-check`, `make pin-table` | the built abstract's pins and outline against release 1.3's; the pin tables written again from release 1.3's LEF |
 | `make power-breakdown` | the sign-off power table divided into clock, register, logic and SRAM groups |
-| `make utilization` | standard cells and macros over the core (a report since release 2.0) |
+| `make utilization` | standard cells and macros over the core of the final database, with and without spares, within 53% +- 1 point |
 | `make lane-spread` | each lane's distance from its class map and its placement regions (outside sign-off) |
 | `make power-estimate`, `make net-span` | a power estimate of a placed or tree-stage database with a sign-off run's peak activity, and its signal nets by length, to compare layouts (outside sign-off) |
 | `make port-sdc-check` | every port path's slack with the port-only constraints against the signed-off ones, each mode and corner |
 | `make spare-trial` | metal-only readiness trial on a copy of the final database, with `signoff --only frozen,routing` on it (outside sign-off) |
 | `make rc-fit` | rewrites `flow/rc.tcl` from a routed build's extraction (by hand; an input of placement) |
 | `make route-correlation` | slack of the worst endpoints at global and detailed route |
-| `make check-floorplan` | the floorplan and scan-plan check on the placed database |
+| `make check-floorplan` | the floorplan and scan-plan check on the placed database, utilization within 2 points of the outline's placement figure among them |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make model` | the two Murphi models (outside CI) |
 
