@@ -81,36 +81,39 @@ the four report files into ``build/ogee_dfa/handoff/``, together with the commit
 a checksum list (``SHA1SUMS``). The LEF, the Liberty models and the SDC files are also committed under ``views/``, and
 the sign-off run fails when they differ from the build.
 
-=============  ==========================  ==========================================================================
-View           File                        Made by
-=============  ==========================  ==========================================================================
-layout         ``ogee_dfa.gds``            the final DEF streamed by KLayout and merged with the kit's standard cell
-                                           and SRAM layouts, without seal ring or metal fill
-netlist        ``ogee_dfa.v``              the final database written without the filler cells (``sg13g2_fill_1``,
-                                           ``sg13g2_fill_2``), with the scan chains, clock tree and hold buffers
-parasitics     ``ogee_dfa_<corner>.spef``  the ECO stage's extraction (OpenRCX with the platform's nominal rules and
-                                           the technology LEF's cut resistances), nominal for ``typ``, with
-                                           capacitance scaled by 1.12 for ``slow`` and by 0.88 for ``fast``
-abstract       ``ogee_dfa.lef``            ``write_abstract_lef``, then ``scripts/abstract_lef.py``, which keeps the
-                                           six TopMetal1 taps of each rail as supply pins and obstructs Metal1 to
-                                           TopMetal1
-timing models  ``ogee_dfa_<corner>.lib``   ``write_timing_model`` in a session of its own for each corner, on that
-                                           corner's SPEF and the mission-mode constraints, with ``VDD`` and ``VSS``
-                                           as supply pins
-constraints    ``ogee_dfa_<mode>.sdc``     the block's constraints of ``func``, ``shift`` and ``capture`` read on
-                                           the final netlist at all three corners and written out without
-                                           ``set_driving_cell``, because the chip drives the ports with its own cells
-port-only      ``ogee_dfa_<mode>_          each mode's constraints with every reference pin replaced by the clock's
-constraints    <corner>.sdc``              arrival at that corner as a number, naming only ports and clocks (see
-                                           Port-only constraints)
-spare list     ``ogee_dfa_spares.csv``     every spare and tie cell with its group, cell, place and the unit of the
-                                           group's nearest register (see Spare cells)
-IR report      ``ir_report.txt``,          static drop of each rail at the peak workload and at 1.25 times it, with
-               ``VDD_drop.png``,           the drop maps on Metal1
+=============  ================================  ====================================================================
+View           File                              Made by
+=============  ================================  ====================================================================
+layout         ``ogee_dfa.gds``                  the final DEF streamed by KLayout and merged with the kit's standard
+                                                 cell and SRAM layouts, without seal ring or metal fill
+netlist        ``ogee_dfa.v``                    the final database written without the filler cells
+                                                 (``sg13g2_fill_1``, ``sg13g2_fill_2``), with the scan chains, clock
+                                                 tree and hold buffers
+parasitics     ``ogee_dfa_<corner>.spef``        the ECO stage's extraction (OpenRCX with the platform's nominal
+                                                 rules and the technology LEF's cut resistances), nominal for
+                                                 ``typ``, with capacitance scaled by 1.12 for ``slow`` and by 0.88
+                                                 for ``fast``
+abstract       ``ogee_dfa.lef``                  ``write_abstract_lef``, then ``scripts/abstract_lef.py``, which
+                                                 keeps the six TopMetal1 taps of each rail as supply pins and
+                                                 obstructs Metal1 to TopMetal1
+timing models  ``ogee_dfa_<corner>.lib``         ``write_timing_model`` in a session of its own for each corner, on
+                                                 that corner's SPEF and the mission-mode constraints, with ``VDD``
+                                                 and ``VSS`` as supply pins
+constraints    ``ogee_dfa_<mode>.sdc``           the block's constraints of ``func``, ``shift`` and ``capture`` read
+                                                 on the final netlist at all three corners and written out without
+                                                 ``set_driving_cell``, because the chip drives the ports with its own
+                                                 cells
+port-only      ``ogee_dfa_<mode>_<corner>.sdc``  each mode's constraints with every reference pin replaced by the
+constraints                                      clock's arrival at that corner as a number, naming only ports and
+                                                 clocks (see Port-only constraints)
+spare list     ``ogee_dfa_spares.csv``           every spare and tie cell with its group, cell, place and the unit of
+                                                 the group's nearest register (see Spare cells)
+IR report      ``ir_report.txt``,                static drop of each rail at the peak workload and at 1.25 times it,
+               ``VDD_drop.png``,                 with the drop maps on Metal1
                ``VSS_drop.png``
-EM report      ``em_report.txt``           current in every grid segment and via at 1.25 times the peak workload
-                                           against the DC limits
-=============  ==========================  ==========================================================================
+EM report      ``em_report.txt``                 current in every grid segment and via at 1.25 times the peak
+                                                 workload against the DC limits
+=============  ================================  ====================================================================
 
 Each timing model is written in a session of its own because with several corners loaded every model took the slow
 corner's clock-to-output. ``make model-check`` compares the setup, hold and clock-to-output arcs of each model with the
