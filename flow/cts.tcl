@@ -259,80 +259,11 @@ while {[llength $pending] > 0} {
 }
 puts "cts: [llength $free_pins] registers without a clock gate behind $root_count root buffers"
 
-# copies of spread gates
-# In lanes that placement splits, a gate's registers spread over up to 1.6 mm. The tree below such
-# a gate gave the latest arrivals, and every other group was delayed to them. The registers of a
-# gate spread over more than 1 mm are divided at the widest gap along the longer side into parts
-# within 600 um. The gate moves to the centre of the part nearest it, and each other part gets a
-# copy of the gate at its centre, on the same clock and enables.
-set local_spread 1500.0
-set part_spread 600.0
-set copy_spread 1000.0
-if {[info exists ::env(COPY_SPREAD)]} {
-    set copy_spread $::env(COPY_SPREAD)
-}
-proc spread_parts {items limit} {
-    if {[llength $items] < 2 || [sink_spread $items] <= $limit} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set items [lsort -integer -index $axis $items]
-    set cut 1
-    set widest -1
-    for {set i 1} {$i < [llength $items]} {incr i} {
-        set gap [expr {[lindex $items $i $axis] - [lindex $items [expr {$i - 1}] $axis]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $i
-        }
-    }
-    return [concat [spread_parts [lrange $items 0 [expr {$cut - 1}]] $limit] [spread_parts [lrange $items $cut end] $limit]]
-}
-
-set copy_count 0
-set copied_gates 0
-foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
-    set inst [sta::sta_to_db_inst $gate]
-    set gated_net [[$inst findITerm GCLK] getNet]
-    set items [lmap iterm [$gated_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        sink_item $iterm
-    }]
-    if {[sink_spread $items] <= $copy_spread} continue
-    set gate_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
-    set gate_y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
-    set parts [lmap part [spread_parts $items $part_spread] {
-        lassign [center_of $part] x y
-        list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $part
-    }]
-    set parts [lsort -integer -index 0 $parts]
-    $inst setLocation {*}[center_of [lindex $parts 0 1]]
-    foreach entry [lrange $parts 1 end] {
-        set part [lindex $entry 1]
-        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy_count]
-        $copy setLocation {*}[center_of $part]
-        $copy setPlacementStatus PLACED
-        foreach pin {CLK GATE SCE} {
-            [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-        set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$copy_count]
-        $copy_net setSigType CLOCK
-        [$copy findITerm GCLK] connect $copy_net
-        foreach item $part {
-            [lindex $item 2] disconnect
-            [lindex $item 2] connect $copy_net
-        }
-        incr copy_count
-    }
-    incr copied_gates
-}
-puts "cts: $copy_count copies of $copied_gates gates whose registers spread beyond $copy_spread um"
-
 # a local tree below every gate and root buffer
 # The tree builder's H-tree gave a gate's 69 registers 25 buffers, with fanout-2 levels of
-# sg13g2_buf_16; a local tree gives them ten.
+# sg13g2_buf_16; a local tree gives them ten. A gate whose registers spread over more than 1.5 mm
+# keeps the tree builder's tree, which buffers its long branches.
+set local_spread 1500.0
 set local_count 0
 set local_nets $root_nets
 foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {

@@ -627,7 +627,7 @@ stands 0.3 to 0.4 mW above the sign-off's.
 Power attempts on ``ogee_dfa6``
 -------------------------------
 
-``ogee_dfa6`` missed its target after the first development builds, so three further changes were tried, each for a
+``ogee_dfa6`` missed its target after the first development builds, so further changes were tried, each for a
 cause that the breakdown named. Each was first judged at the tree stage of ``ogee_dfa6`` (the tree script of the
 change on the placed database of the build at commit 86e4665, whose inputs up to the tree stage have not changed
 since, then an OpenSTA power report of the clock network on
@@ -667,6 +667,35 @@ the change of the second row at -0.28 mW and the sign-off then measured -0.27 mW
      - 2.724 ns, 277 and 72
      - 7.40 mW
      - rejected
+   * - copies of the ten gates spread beyond 1.5 mm, their registers in parts within 600 um, each gate left in
+       place with the part nearest it (16 copies)
+     - as the second row
+     - 2.676 ns, 273 and 48
+     - 7.42 mW
+     - rejected: a gate left away from its part drives a head net of 0.29 pF, 0.54 ns from its leaf buffers
+   * - the same with parts within 300 um (43 copies)
+     - as the second row
+     - 2.718 ns, 336 and 66
+     - 7.61 mW
+     - rejected, as above
+   * - copies of every gate spread beyond 1.2 mm, parts within 600 um, each gate moved to its part (32 copies of
+       20 gates)
+     - the later local trees below gates spread over 1.0 to 1.5 mm
+     - 2.592 ns, 217 and 21
+     - 7.38 mW
+     - rejected
+   * - as above beyond 1.0 mm (commit 3f80e90, 47 copies of 26 gates)
+     - as above
+     - 2.522 ns, 153 and 12
+     - 7.41 mW
+     - rejected: 131 more local tree buffers and 47 more gates outweigh 33 fewer delay cells
+
+The four rows with gate copies were judged on the stitched database of the build at commit 3d3fb80, whose inputs up to
+the tree stage equal those of commit b5e25cf; its own tree gives 2.589 ns, 176 and 22 delay cells and 7.27 mW, as in
+the row of that commit. Copies remove every H-tree below a gate, and the latest arrival falls only when each gate
+stands at the centre of its part. Even then the insertion falls by 0.067 ns at most, since the tree over the gates
+brings the clock to the gates' outputs about 1.7 ns after the port wherever they stand, and the added gates and
+local tree buffers draw more than the delay cells that the earlier arrival saves.
 
 The context gates of lanes 0, 3 and 5 in ``ogee_dfa6`` clock registers spread over up to 1.6 mm, because placement
 splits those lanes across the band (``lane_regions``). Their trees, whichever builds them, give the latest register

@@ -73,10 +73,12 @@ pin places, pin order and outline of release 1.3. It changes the following (reco
 Open items and known weaknesses, for both blocks unless named:
 
 - `ogee_dfa6` misses its peak power target by 0.24 mW (67.04 against 66.8 mW, -9.8% against release 1.3), after
-  three attempts (`peak_power_ogee_dfa6` in `signoff/pending`, `runs/power_recovery.rst`). The context gates of its
+  four attempts (`peak_power_ogee_dfa6` in `signoff/pending`, `runs/power_recovery.rst`). The context gates of its
   split lanes clock registers spread over up to 1.6 mm; their trees set the latest register arrival, and the latency
   balance delays every other group to it. Local trees below those gates, with or without a further level of
   buffers, made them later still and raised the clock network's estimate by 0.13 to 0.62 mW at the tree stage.
+  Copies of the spread gates, each over a part of its registers (commit 3f80e90, taken back), raised it by 0.11 to
+  0.34 mW, since the added gates and local tree buffers draw more than the delay cells that they save.
   `ogee_dfa` meets its target (53.75 against 54.4 mW).
 - Lanes are not in one placement region each (`lane_regions` in `signoff/pending`), because the regions cost the
   power that release 2.0 recovers. Four region layouts were tried (`runs/power_recovery.rst`). The last, lane
