@@ -421,3 +421,23 @@ area with macros, and utilization is over the core.
      - n/a
      - 1,724,612 at placement, 49%
      - Power recovery
+   * - release 2.0 flow rebuilt, both blocks
+     - 3d3fb80, routing and ECO at 75d5ff2 (comments only)
+     - final database; DEF equal to release 2.0's; ``make utilization`` fails (51.17% / 51.35%)
+     - +0.147 / +0.120
+     - 0
+     - +0.055 / +0.051 fast, SRAM inputs +0.060 / +0.051
+     - none
+     - 0 router markers after the ECO stage; no sign-off run
+     - 969,920 / 1,157,888 cells, 51.17% / 51.35%
+     - Utilization checks
+   * - gate copies beyond 1 mm, ``ogee_dfa6``
+     - 3f80e90
+     - tree stage; rejected (clock estimate 7.41 against 7.27 mW)
+     - +0.14 after the tree stage's repair
+     - 0
+     - +0.08 after repair
+     - n/a
+     - n/a
+     - 1,803,958 at the tree stage, 51%
+     - Power recovery

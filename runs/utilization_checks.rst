@@ -50,11 +50,46 @@ It is registered as the fault ``utilization_overfull`` of each block's sign-off 
 Final layout
 ------------
 
-``make utilization`` is again an own check of ``make signoff``. On a placed database it fails as it should, since
-the placed design lies below the band:
+``make utilization`` is again an own check of ``make signoff``, and fails with exit status 2 from make outside
+53% +- 1 point, with or without spares. The development builds started at commit 3d3fb80 ran on to the final
+database, with the routing and ECO stages at commit 75d5ff2, whose flow inputs differ only in comments. Their final
+DEF equals release 2.0's (SHA-1 b77277ab for ``ogee_dfa``, b2282323 for ``ogee_dfa6``), and the check fails on both:
 
 .. code-block:: text
 
-   utilization: with spares 48.76% against the outline's 53% +- 1 point, -4.24 points, FAIL
-   utilization: without spares 48.38% against the outline's 53% +- 1 point, -4.62 points, FAIL
-   utilization: FAIL: utilization outside 53.0% +- 1.0 point
+   utilization: 50353 standard cells 969920 um2, of which 806 spare and tie cells 11474 um2, 10 macros 539235 um2, core 2949144 um2
+   utilization: with spares 51.17% against the outline's 53% +- 1 point, -1.83 points, FAIL
+   utilization: without spares 50.78% against the outline's 53% +- 1 point, -2.22 points, FAIL
+   utilization: 60347 standard cells 1157888 um2, of which 1001 spare and tie cells 14250 um2, 12 macros 647082 um2, core 3514819 um2
+   utilization: with spares 51.35% against the outline's 53% +- 1 point, -1.65 points, FAIL
+   utilization: without spares 50.95% against the outline's 53% +- 1 point, -2.05 points, FAIL
+
+So ``make signoff`` fails on the release 2.0 layout of both blocks, and ``utilization_band`` stays in
+``signoff/pending`` with these figures. The placed database of ``ogee_dfa`` also fails it (48.76% with spares,
+48.38% without), since the placed design lies below the band by design.
+
+.. list-table:: Utilization of the release 2.0 layout, cells and macros over the core
+   :header-rows: 1
+
+   * - Stage
+     - Aim
+     - ``ogee_dfa``
+     - ``ogee_dfa6``
+     - Check
+   * - placement, with spares
+     - 47.2% +- 2 points
+     - 48.76%, pass
+     - 48.99%, pass
+     - ``make check-floorplan`` (CI)
+   * - final, with spares
+     - 53% +- 1 point
+     - 51.17%, fail
+     - 51.35%, fail
+     - ``make utilization`` (``make signoff``)
+   * - final, without spares
+     - 53% +- 1 point
+     - 50.78%, fail
+     - 50.95%, fail
+     - ``make utilization`` (``make signoff``)
+
+Not run here: a whole ``make signoff``, and the ``faults`` check of the ``signoff`` run with the new fault.

@@ -137,7 +137,7 @@ from the builds at commit 4e0b006, whose layout the release runs rebuilt. Releas
 | clock pin slew, typical | <= 150 ps | 99.1 ps | 116.4 ps | signoff |
 | static IR drop at the peak workload | <= 1.6% | 0.35% (3.8 mV) | 0.44% (4.8 mV) | signoff |
 | supply EM at 1.25 x peak power | <= 60% of DC limit | 31.4% (1.3: 34.7%) | 29.7% (1.3: 34.6%) | `make em` |
-| utilization with spares | 53% +- 1 point | 51.17% (pending) | 51.35% (pending) | signoff `placement` |
+| utilization with / without spares | 53% +- 1 point | 51.17% / 50.78% (pending) | 51.35% / 50.95% (pending) | signoff `placement`, `make utilization` |
 | utilization at placement, with spares | 47.2% +- 2 points | 48.76% | 48.99% | `make check-floorplan`, builds at commit 75d5ff2 |
 | outline goal, die area | locked | 3,030,055 um2 (2131.92 x 1421.28 um) | 3,602,820 um2 (2324.70 x 1549.80 um) | signoff `goals` |
 | pins and outline | release 1.3's | 171 pins and the outline match release 1.3's LEF (the LEF file is equal) | 171 pins and the outline match release 1.3's LEF (the LEF file is equal) | `make pin-check` |
