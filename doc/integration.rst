@@ -122,7 +122,7 @@ block's own timing at its corner. On the release build every arc agrees within 5
 Port-only constraints
 ---------------------
 
-The port budgets of the signed-off constraints count from the mean clock arrival, and the SDC views name the register
+The port budgets of the sign-off constraints count from the mean clock arrival, and the SDC views name the register
 nearest that mean as each budget's reference pin (for example ``u_report_fifo.out_data[14]$_DFF_PN0_/CLK``). Such a
 name exists only in the block's final netlist. For a chip that does not keep the block's register names, or that
 integrates the block by its abstract and Liberty models, ``make views`` also writes port-only constraints,
@@ -131,8 +131,8 @@ reference pins removed, so that it names only ports and clocks. A port delay the
 at the block's clock pin. To give the same timing, the clock's arrival at the reference register at that corner is
 added to every input delay and subtracted from every output delay. The late arrival, with the 5% derate, is used for
 ``-max`` and the early one for ``-min``, and the arrivals are listed at the head of each file. The budgets, clocks,
-uncertainty, derate, case analysis, loads and exceptions are those of the signed-off constraints, and
-``constraints/*.sdc`` and ``ogee_dfa_<mode>.sdc`` stay the signed-off files. Like the SDC views, the port-only files
+uncertainty, derate, case analysis, loads and exceptions are those of the sign-off constraints, and
+``constraints/*.sdc`` and ``ogee_dfa_<mode>.sdc`` stay the sign-off files. Like the SDC views, the port-only files
 give the clock pins no driver, so at the chip the delays count from the clock edge at the block's pin and the chip's
 insertion delay up to that pin comes on top.
 

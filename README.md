@@ -156,7 +156,7 @@ from the builds at commit 4e0b006, whose layout the release runs rebuilt. Releas
 | four-state reset | no unknown control output | pass on RTL and routed netlist | pass on RTL and routed netlist | `make fourstate` |
 | SRAM input cones | no asynchronously reset register | none, on the synthesis and final netlists | the same | `make sram-reset-cone` |
 | timing models against the block | within 5 ps | every port arc within 5 ps, slow, typical and fast | the same | `make model-check` |
-| port-only constraints against the signed-off ones | within 5 ps on every port path | within 0.05 ps, every mode and corner | within 0.05 ps, every mode and corner | `make port-sdc-check` |
+| port-only constraints against the sign-off ones | within 5 ps on every port path | within 0.05 ps, every mode and corner | within 0.05 ps, every mode and corner | `make port-sdc-check` |
 | current per supply tap at 1.25 x peak | | 10.42 mA mean, 12.48 mA busiest (1.3: 11.75 and 14.19 mA) | 13.00 mA mean, 15.46 mA busiest (1.3: 14.43 and 17.16 mA) | `make handoff` |
 
 ## Six-lane derivative `ogee_dfa6`
@@ -234,7 +234,7 @@ Every target below builds `ogee_dfa` into `build/ogee_dfa/`, or the derivative w
 | `make handoff` | views and reports collected in `build/ogee_dfa/handoff/` |
 | `make pictures` | layout and clock tree pictures of the final database |
 | `make signoff` | the whole chain, the `signoff` run and every own check in the same call |
-| `make own-checks` | four-state reset simulation, scan shift through every chain, clock tree and trunk, electromigration, SRAM input cones, timing models against the block, spare cells, utilization, port-only constraints against the signed-off ones, pins and outline against release 1.3 |
+| `make own-checks` | four-state reset simulation, scan shift through every chain, clock tree and trunk, electromigration, SRAM input cones, timing models against the block, spare cells, utilization, port-only constraints against the sign-off ones, pins and outline against release 1.3 |
 | `make spares` | every planned spare placed and kept, the used ones connected as assigned, the rest tied and unloaded, and every register within 160 um of a group |
 | `make gds-xor` | the final GDS against the base's, layer by layer, for a metal-only change (outside sign-off) |
 | `make pin-check`, `make pin-table` | the built abstract's pins and outline against release 1.3's; the pin tables written again from release 1.3's LEF |
@@ -242,7 +242,7 @@ Every target below builds `ogee_dfa` into `build/ogee_dfa/`, or the derivative w
 | `make utilization` | standard cells and macros over the core of the final database, with and without spares, within 53% +- 1 point |
 | `make lane-spread` | each lane's distance from its class map and its placement regions (outside sign-off) |
 | `make power-estimate`, `make net-span` | a power estimate of a placed or tree-stage database with a sign-off run's peak activity, and its signal nets by length, to compare layouts (outside sign-off) |
-| `make port-sdc-check` | every port path's slack with the port-only constraints against the signed-off ones, each mode and corner |
+| `make port-sdc-check` | every port path's slack with the port-only constraints against the sign-off ones, each mode and corner |
 | `make spare-trial` | metal-only readiness trial on a copy of the final database, with `signoff --only frozen,routing` on it (outside sign-off) |
 | `make rc-fit` | rewrites `flow/rc.tcl` from a routed build's extraction (by hand; an input of placement) |
 | `make route-correlation` | slack of the worst endpoints at global and detailed route |
