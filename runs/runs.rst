@@ -441,3 +441,14 @@ area with macros, and utilization is over the core.
      - n/a
      - 1,803,958 at the tree stage, 51%
      - Power recovery
+   * - ``make signoff``, both blocks, development checkout
+     - 2acac30
+     - sign-off, SIGNOFF PASS (32 checks, ``faults`` 11 of 11 with ``utilization_overfull``); own checks fail on
+       ``make utilization`` alone; DEF equal to release 2.0's
+     - +0.147 / +0.120
+     - 0
+     - +0.055 / +0.051 fast
+     - none
+     - 0 KLayout markers, LVS clean, 0 router markers
+     - 969,920 / 1,157,888 cells, 51.17% / 51.35%
+     - Utilization checks

@@ -92,4 +92,23 @@ So ``make signoff`` fails on the release 2.0 layout of both blocks, and ``utiliz
      - 50.95%, fail
      - ``make utilization`` (``make signoff``)
 
-Not run here: a whole ``make signoff``, and the ``faults`` check of the ``signoff`` run with the new fault.
+Sign-off run
+------------
+
+``make signoff THREADS=6 SIGNOFF_ARGS="-j 4"`` ran for each block in the development checkout at commit 2acac30,
+whose flow and sign-off inputs equal those of the commits that follow it. It rebuilt the layout from scan stitching
+(the placement was already built) and wrote the release 2.0 DEF again (b77277ab, b2282323). The ``signoff`` run
+gave SIGNOFF PASS on both blocks (32 checks), its ``faults`` check passing 11 of 11 with the new fault:
+
+.. code-block:: text
+
+   utilization_overfull: the command exited with 1 and printed 'is outside'
+   SIGNOFF PASS ogee_dfa: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS ogee_dfa6: 32 passed; not applicable: frozen, levels
+
+Every own check passed but ``make utilization``, and ``make signoff`` exited with status 2 on both blocks:
+
+.. code-block:: text
+
+   make[1]: *** [mk/checks.mk:51: utilization] Error 1
+   signoff: own checks failed: utilization

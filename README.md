@@ -30,11 +30,15 @@ row stands there. Each is a target that release 2.0 misses on at least one block
 Release 2.0, at commit 82326a3 and recorded in `runs/release_2_0.rst`, is the best layout of both blocks and the one
 that the hand-off carries. From a clean clone of that commit with an empty `build/`, one uninterrupted
 `make signoff` per block gave SIGNOFF PASS (32 checks) with every own check of that commit passing; `signoff run
---release` then gave SIGNOFF PASS and `make handoff` wrote the hand-off. The `signoff` command does not judge the four
-targets above, and at that commit `make utilization` was a report. It is an own check of `make signoff` again, so
-`make signoff` fails on the release 2.0 layout of both blocks. Both layouts equal, DEF for DEF, those of the builds
-at commit 4e0b006 and of a first release attempt at commit 1de7435, which failed only `record` because that commit's
-`runs/signoff.csv` was stale.
+--release` then gave SIGNOFF PASS and `make handoff` wrote the hand-off. Both layouts equal, DEF for DEF, those of
+the builds at commit 4e0b006 and of a first release attempt at commit 1de7435, which failed only `record` because
+that commit's `runs/signoff.csv` was stale.
+
+The `signoff` command does not judge the four targets above, and at commit 82326a3 `make utilization` was a report.
+It is an own check of `make signoff` again, so `make signoff` fails on the release 2.0 layout of both blocks. At
+commit 2acac30, whose flow and sign-off inputs are those of the later commits, `make signoff` rebuilt that layout
+(the same DEF), the `signoff` run gave SIGNOFF PASS, and every own check passed but `make utilization`
+(`runs/utilization_checks.rst`).
 
 Commits after the release change records, documents, scripts outside the flow, the pictures script's options, the
 metal-only patch and the utilization checks. The flow's inputs are those of commit 82326a3 apart from the ECO stage,
