@@ -1,7 +1,8 @@
 # own checks, beside signoff
 
 CHECKS_DIR ?= $(BUILD)/checks
-OWN_CHECKS := fourstate scan-shift clock-tree em sram-reset-cone model-check spares utilization port-sdc-check pin-check
+OWN_CHECKS := fourstate scan-shift clock-tree em sram-reset-cone model-check spares utilization port-sdc-check pin-check \
+	antenna-strict
 
 FOURSTATE_NETLIST ?= $(BUILD)/final.v
 SCAN_NETLIST ?= $(BUILD)/final.v
@@ -11,6 +12,9 @@ EM_IR_DIR ?=
 SRAM_RESET_NETLISTS ?= $(BUILD)/synth.v $(BUILD)/final.v
 UTILIZATION_ODB ?= $(BUILD)/final.odb
 SPARE_ODB ?= $(BUILD)/final.odb
+ANTENNA_GDS ?= $(BUILD)/final.gds
+ANTENNA_TOP ?= $(BLOCK)
+ANTENNA_DIR ?= $(CHECKS_DIR)/antenna
 
 .PHONY: own-checks spare-list $(OWN_CHECKS)
 
@@ -49,6 +53,10 @@ sram-reset-cone:
 # standard cells and macros within 53% +- 1 point of the core
 utilization:
 	UTILIZATION_ODB=$(UTILIZATION_ODB) openroad -exit -no_init -threads $(THREADS) scripts/utilization.tcl
+
+# the kit's antenna rule, drivers and diodes counted from the metal that joins them
+antenna-strict:
+	ANTENNA_DIR=$(ANTENNA_DIR) THREADS=$(THREADS) scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOP)
 
 # every planned spare placed and kept, the used ones as assigned, the rest tied and unloaded
 spares:

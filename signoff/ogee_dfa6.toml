@@ -188,6 +188,13 @@ command = "BLOCK=ogee_dfa6 CHECK_DB=$(ls build/faults/utilization_overfull.odb 2
 says = "is outside"
 needs = ["build/ogee_dfa6/5_place.odb"]
 
+# one gate under a Metal2 plate without a diode, where the clean copy has one
+[[fault]]
+name = "antenna_plate_unprotected"
+build = "python3 tests/cases/antenna_plate.py build/faults/antenna_plate.gds"
+command = "python3 tests/cases/antenna_plate.py --diode build/antenna_plate_good.gds && make antenna-strict BLOCK=ogee_dfa6 ANTENNA_GDS=$(ls build/faults/antenna_plate.gds 2>/dev/null || echo build/antenna_plate_good.gds) ANTENNA_TOP=antenna_plate ANTENNA_DIR=build/antenna_plate THREADS=1"
+says = "gates above 220"
+
 # s_axis_tvalid one track off its release 1.3 place in the built abstract
 [[fault]]
 name = "pin_moved"
