@@ -637,6 +637,26 @@ in Peak power, with a fanout of at most 8.
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns at the slow corner over every ``core_clk`` sink, SRAM clock
 pins included. ``fabric_clk`` has a small local tree at the east edge.
 
+Antenna rule
+============
+
+The kit's antenna rule limits the metal joined to a gate, summed over the layers up to each metal and divided by the
+gate area, to a ratio of 200. A layer counts nothing for a gate where a diffusion, a driver's or a diode's, joins the
+gate by that layer or those below it. At an SRAM input the macro's own wiring takes up to 41% of the limit. The
+router's antenna check reads the SRAM abstracts, which give each input's gate area but not the metal inside the
+macro, and counts a driver's diffusion wherever it joins the net, so it passes nets that break the rule.
+
+Every SRAM input, tied inputs and clock pins included, therefore has an ``sg13g2_antennanp`` on its net beside the
+pin, on the first or second row outside the macro's pin edge, and every cell input that an SRAM output drives has one
+beside the cell (``flow/diodes.tcl``). The route stage places them before the first global route and again after its
+repair at global route, and the ECO stage after each round's repair, for the nets that the repair made at an SRAM
+edge. A net with a diode within 30 um of the pin or cell gets no second one. The router's own antenna repair adds
+diodes to other nets as before.
+
+``make antenna-strict``, an own check of ``make signoff``, runs the kit's antenna deck on the final GDS, with the
+gates and metal inside the macros, rewritten so that a diffusion counts only from the metal that joins it. A
+cumulative ratio of up to 220 may stand; a gate above 220, or a marker of any other antenna rule, fails the check.
+
 Power grid
 ==========
 

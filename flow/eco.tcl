@@ -1,6 +1,7 @@
 source flow/block.tcl
 source flow/liberty.tcl
 source flow/repair.tcl
+source flow/diodes.tcl
 source flow/wires.tcl
 read_db $build_dir/9_route.odb
 
@@ -331,6 +332,7 @@ while {(!$clean || [llength [sram_short]] > 0) && $round < $rounds} {
     remove_repair_chains 0.05
     repair_timing -hold -hold_margin 0.05
     pad_sram_hold $round
+    place_macro_diodes
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 

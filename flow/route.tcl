@@ -1,6 +1,7 @@
 source flow/block.tcl
 source flow/liberty.tcl
 source flow/repair.tcl
+source flow/diodes.tcl
 read_db $build_dir/7_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -40,6 +41,11 @@ proc report_timing_summary {} {
     report_sink_latency fabric_clk
 }
 
+# diodes at the SRAM edges, ahead of the first routes
+place_macro_diodes
+detailed_placement
+global_connect
+
 # global route
 # Metal2 and Metal3 keep most of their tracks in reserve, because a crowded Metal2 is what slows
 # the detailed router on this kit. Signals stay on Metal5 and below.
@@ -70,6 +76,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
 remove_repair_chains 0.2
 repair_timing -hold -hold_margin 0.08
+place_macro_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion.rpt
 estimate_parasitics -global_routing

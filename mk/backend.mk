@@ -16,9 +16,9 @@ $(BUILD)/stitch.sum: FORCE
 $(BUILD)/cts.sum: FORCE
 	$(call digest,flow/block.tcl flow/cts.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/route.sum: FORCE
-	$(call digest,flow/block.tcl flow/route.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/route.tcl flow/diodes.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/eco.sum: FORCE
-	$(call digest,flow/block.tcl flow/eco.tcl flow/wires.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+	$(call digest,flow/block.tcl flow/eco.tcl flow/wires.tcl flow/diodes.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/final.sum: FORCE
 	$(call digest,flow/block.tcl flow/final.tcl flow/layout.py flow/liberty.tcl)
 
