@@ -1052,9 +1052,10 @@ pins at five lanes, and each gets delay cells near the macro. The hold margin at
 uncertainty on top of the figures above.
 
 The ECO stage repairs hold to a margin of 0.05 ns on parasitics in which the nets that a round changes are only
-estimated, and the next extraction can leave an SRAM input a picosecond under it. From release 2.0 each SRAM input
-still under 0.06 ns at fast after the repair gets an sg13g2_dlygate4sd1_1 on its own branch, provided that it has at
-least 1 ns of setup to spare at slow, and the stage runs up to three rounds until every SRAM input has 0.05 ns.
+estimated, and the next extraction can leave an SRAM input a picosecond under it, or one that the round left alone
+11 ps lower. Each SRAM input still under 0.07 ns at fast after the repair gets an sg13g2_dlygate4sd1_1 on its own
+branch, provided that it has at least 1 ns of setup to spare at slow, and the stage runs up to four rounds until
+every SRAM input has 0.05 ns. It stops with an error when the last round leaves it short.
 
 Throughput
 ==========

@@ -262,15 +262,16 @@ proc balance_sram_clocks {round} {
 
 # SRAM input hold pads
 # The hold repair works to its margin on the estimates of nets that the round changed, and the
-# next extraction left single SRAM inputs a picosecond under the aim. An SRAM input still within
-# 0.01 ns of the aim after the repair gets a delay cell ahead of it on its own branch, where the
-# input has at least 1 ns of setup to spare at slow.
+# next extraction left single SRAM inputs a picosecond under the aim. A round's routes took an
+# SRAM input that the round left alone from 0.060 ns or more to 0.049 ns at fast, so an SRAM input
+# still within 0.02 ns of the aim after the repair gets a delay cell ahead of it on its own branch,
+# where the input has at least 1 ns of setup to spare at slow.
 proc pad_sram_hold {round} {
     set pins [get_pins -filter "direction == input" *u_sram/A_*]
     set pins [lsearch -all -inline -not -glob [lmap pin $pins {get_full_name $pin}] *A_CLK]
     set short {}
     foreach path [find_timing_paths -path_delay min -to [get_pins $pins] -corner fast \
-        -group_path_count 10000 -endpoint_path_count 1 -slack_max [expr {$::sram_hold_aim + 0.01}]] {
+        -group_path_count 10000 -endpoint_path_count 1 -slack_max [expr {$::sram_hold_aim + 0.02}]] {
         lappend short [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
     }
     set count 0
@@ -300,9 +301,10 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Each round repairs on the parasitics of the last extraction, routes the changed nets and
 # extracts again. Nets that a round makes get no wire estimate (EST-0027), so the margins cover
 # them until the next extraction. Scan shift and capture are repaired as well, with their case
-# analysis lifted.
+# analysis lifted. A round's SRAM clock balance can take hold from SRAM inputs that only the next
+# round pads, so the stage has four rounds.
 # ECO_ROUNDS sets a lower limit for trials only.
-set rounds 3
+set rounds 4
 if {[info exists ::env(ECO_ROUNDS)]} {
     set rounds $::env(ECO_ROUNDS)
 }
@@ -475,8 +477,8 @@ while {(!$clean || [llength [sram_short]] > 0) && $round < $rounds} {
             error "eco: the route changed the held net $name"
         }
     }
-    write_db $build_dir/10_eco.odb
-    set unordered [extract_corners $build_dir/10_eco.odb $build_dir/10_eco_after]
+    write_db $build_dir/10_eco_round.odb
+    set unordered [extract_corners $build_dir/10_eco_round.odb $build_dir/10_eco_after]
     if {[llength $unordered] > 0} {
         error "eco: the extractor cannot order [join $unordered {, }]"
     }
@@ -488,7 +490,7 @@ while {(!$clean || [llength [sram_short]] > 0) && $round < $rounds} {
 
 # final timing
 if {$round == 0} {
-    write_db $build_dir/10_eco.odb
+    write_db $build_dir/10_eco_round.odb
 }
 report_timing_summary after
 report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
@@ -498,10 +500,12 @@ report_design_area
 # last round clean
 # The stage stops when its last round leaves a timing or electrical miss, an SRAM input under its
 # hold aim at fast, or an SRAM clock pin leading the latest register by more than its window. Its
-# database is then kept as 10_eco_unclean.odb, so that make does not take it for a result.
+# database is then kept as 10_eco_unclean.odb, so that make does not take it for a result. Each
+# round writes 10_eco_round.odb, so that a stage stopped within a round leaves no 10_eco.odb.
 set short [sram_short]
 if {!$clean || [llength $short] > 0} {
-    file rename -force $build_dir/10_eco.odb $build_dir/10_eco_unclean.odb
+    file rename -force $build_dir/10_eco_round.odb $build_dir/10_eco_unclean.odb
     error [format "eco: round %d of %d left the design unclean: worst hold at an SRAM input %.3f ns, %d SRAM clock pins early" \
         $round $rounds [sram_input_hold] [expr {[llength $short] / 2}]]
 }
+file rename -force $build_dir/10_eco_round.odb $build_dir/10_eco.odb
