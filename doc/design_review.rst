@@ -281,6 +281,9 @@ the ECO route. It worked failing cases through the requirements and the plan, an
 reports and stage logs of the builds at commit 4e0b006. Rows 46, 49, 50, 51 and 53 are open in release 2.0: its
 runs met every limit, but the flow does not yet guard against these cases.
 
+Row 54 records a fault in release 2.0's GDS that the sign-off's checks do not show, found with a strict reading of
+the kit's antenna rule after the release.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 8 30 24
@@ -458,8 +461,11 @@ runs met every limit, but the flow does not yet guard against these cases.
        nets' wires. After extraction the worst SRAM input hold at fast fell to 0.030 ns (``ogee_dfa``, round 1,
        three SRAM clocks delayed) and 0.001 ns (``ogee_dfa6``, round 2, nine SRAM clocks delayed).
      - high
-     - Both blocks reached the 0.05 ns aim only in the third and last round (0.060 and 0.051 ns). The clock
-       balance should run in a round of its own, and pads should be chosen on the extraction that follows it.
+     - Open. In release 2.0 both blocks reached the 0.05 ns aim only in the third and last round (0.060 and 0.051
+       ns). With the diodes of row 54, ``ogee_dfa6`` ended its third round at 0.049 ns, so an SRAM input within
+       0.02 ns of the aim now gets a pad (0.01 ns before) and the stage has four rounds. Its round with the clock
+       balance (round 2) still ends at 0.049 ns, and round 3 closes it (0.061 ns). The clock balance should run
+       in a round of its own, and pads should be chosen on the extraction that follows it.
      - ECO stage log (worst hold at an SRAM input after each round), signoff ``slack`` (hold at fast)
    * - 51
      - The ECO stage ends after three rounds whether or not the last one is clean, and sign-off passes any SRAM
@@ -469,7 +475,9 @@ runs met every limit, but the flow does not yet guard against these cases.
        miss, an SRAM input under 0.05 ns at fast or an SRAM clock pin outside its window, and keeps that database
        as ``10_eco_unclean.odb``. On the routed databases of the release 2.0 development builds it wrote the same
        DEF as before for both blocks; limited to one round (``ECO_ROUNDS=1``) on ``ogee_dfa``, it stopped with
-       the SRAM input at 0.030 ns.
+       the SRAM input at 0.030 ns. Each round writes ``10_eco_round.odb``, so that a stage stopped within a round
+       (a fourth round of ``ogee_dfa6`` once stopped with RSZ-0074 in ``repair_design``) leaves no
+       ``10_eco.odb``.
      - ECO stage log (``after`` lines and the stage's exit)
    * - 52
      - An SRAM input with under 1 ns of setup at slow gets no pad, and the SRAM lead of up to 0.40 ns takes time
@@ -487,3 +495,15 @@ runs met every limit, but the flow does not yet guard against these cases.
      - Open. Trunk antennas are settled at the route stage, where the trunk is routed. The ECO passes of
        ``ogee_dfa`` found 10, 1, 7 and 1 violations on other nets and none on the trunk.
      - signoff ``antenna``, ECO stage log
+   * - 54
+     - The router's antenna check, which the sign-off's ``antenna`` check runs, reads the SRAM abstracts without the
+       metal inside the macros and counts a driver's diffusion wherever it joins a net. With a diffusion counted
+       only from the metal that joins it to the gate, release 2.0's GDS of ``ogee_dfa`` breaks the kit's rule at
+       bank 2 ``A_ADDR[1]`` and ``A_ADDR[0]`` (234 and 231 on Metal4, against 200).
+     - high
+     - Open on ``ogee_dfa6``. A diode beside every SRAM input and every cell that an SRAM output drives
+       (``flow/diodes.tcl``, specification section Antenna rule) leaves no gate above 220 in ``ogee_dfa``; with the
+       diodes removed from its routed database, 118 gates inside the SRAMs reach 200 or more. In ``ogee_dfa6`` one
+       class-map input stays at 237.0 on Metal4, since its diode joins the pin's Metal4 wire only through Metal5.
+     - ``make antenna-strict``, an own check of ``make signoff``, with the fault ``antenna_plate_unprotected``;
+       pending row ``antenna_macro_pins``

@@ -651,7 +651,8 @@ pin, on the first or second row outside the macro's pin edge, and every cell inp
 beside the cell (``flow/diodes.tcl``). The route stage places them before the first global route and again after its
 repair at global route, and the ECO stage after each round's repair, for the nets that the repair made at an SRAM
 edge. A net with a diode within 30 um of the pin or cell gets no second one. The router's own antenna repair adds
-diodes to other nets as before.
+diodes to other nets as before. The flow does not check which layer joins a diode to its pin: a diode legalized
+away from a crowded pin edge can join the pin's wire only on Metal5 and then protects nothing below it.
 
 ``make antenna-strict``, an own check of ``make signoff``, runs the kit's antenna deck on the final GDS, with the
 gates and metal inside the macros, rewritten so that a diffusion counts only from the metal that joins it. A

@@ -452,3 +452,25 @@ area with macros, and utilization is over the core.
      - 0 KLayout markers, LVS clean, 0 router markers
      - 969,920 / 1,157,888 cells, 51.17% / 51.35%
      - Utilization checks
+   * - diodes at the SRAM edges, both blocks, development checkout
+     - e6f9e2a
+     - ``ogee_dfa`` to GDS (ECO in two rounds); ``ogee_dfa6`` stopped in the ECO stage, third round unclean at
+       0.049 ns SRAM-input hold
+     - +0.128 / -0.004 before the ECO stage (ogee_dfa)
+     - 0
+     - +0.061 fast (ogee_dfa)
+     - none
+     - ``make antenna-strict`` on ogee_dfa: 0 gates at or above 200
+     - n/a
+     - Antenna diodes
+   * - ``make signoff``, both blocks, development checkout
+     - 7758776
+     - sign-off; ``signoff`` run fails ``rebuilt`` alone (30 passed, ``faults`` 12 of 12), views then committed;
+       own checks fail on ``make utilization`` (both) and ``make antenna-strict`` (ogee_dfa6, 237.0 on Metal4)
+     - +0.150 / +0.063
+     - 0
+     - +0.065 / +0.061 fast
+     - none
+     - 0 KLayout markers, LVS clean, 0 router markers
+     - 976,840 / 1,166,879 cells, 51.41% / 51.61%
+     - Antenna diodes

@@ -17,8 +17,9 @@ plan in `doc/design_review.rst`, and its integration into the chip in `doc/integ
 
 ## Status
 
-**Release 2.0 is not signed off.** Four rows stand in `signoff/pending`, and the design is not signed off while any
-row stands there. Each is a target that release 2.0 misses on at least one block:
+**Release 2.0 is not signed off.** Five rows stand in `signoff/pending`, and the design is not signed off while any
+row stands there. The first four are targets that release 2.0 misses on at least one block; the fifth is a rule of
+the kit that the `signoff` command cannot judge (a 'tool:' row), with an own check standing in:
 
 | Pending row | Target | `ogee_dfa` | `ogee_dfa6` |
 |---|---|---|---|
@@ -26,9 +27,10 @@ row stands there. Each is a target that release 2.0 misses on at least one block
 | `peak_power_ogee_dfa6` | peak power 10% below release 1.3 (54.4 / 66.8 mW) | 53.75 mW, met | 67.04 mW |
 | `lane_regions` | every lane in one placement region | 1 of 5 lanes | 1 of 6 lanes |
 | `pre_eco_route_slack` | detailed route before the ECO stage within 0.1 ns of met, slow | +0.008 ns, met | -0.278 ns |
+| `antenna_macro_pins` | kit's antenna rule, a diffusion counted from the metal that joins it (`make antenna-strict`) | 2 SRAM inputs over (234 and 231 against 200) | not measured |
 
-Release 2.0, at commit 82326a3 and recorded in `runs/release_2_0.rst`, is the best layout of both blocks and the one
-that the hand-off carries. From a clean clone of that commit with an empty `build/`, one uninterrupted
+Release 2.0, at commit 82326a3 and recorded in `runs/release_2_0.rst`, is the layout that the hand-off carries,
+with the antenna faults described under Antenna rule below. From a clean clone of that commit with an empty `build/`, one uninterrupted
 `make signoff` per block gave SIGNOFF PASS (32 checks) with every own check of that commit passing; `signoff run
 --release` then gave SIGNOFF PASS and `make handoff` wrote the hand-off. Both layouts equal, DEF for DEF, those of
 the builds at commit 4e0b006 and of a first release attempt at commit 1de7435, which failed only `record` because
@@ -41,10 +43,47 @@ commit 2acac30, whose flow and sign-off inputs are those of the later commits, `
 (`runs/utilization_checks.rst`).
 
 Commits after the release change records, documents, scripts outside the flow, the pictures script's options, the
-metal-only patch and the utilization checks. The flow's inputs are those of commit 82326a3 apart from the ECO stage,
-which now stops when its last round is not clean and takes its wire procedures from `flow/wires.tcl`: run again on
-the routed databases of the development builds, it wrote the same DEF for both blocks (`runs/eco_stage.rst`). The
-lane-column trial of commit 9ff4f20 was taken back by the next commit.
+metal-only patch and the utilization checks, and from commit e6f9e2a the layout. Up to commit 479bd9b the flow's
+inputs are those of commit 82326a3 apart from the ECO stage, which stops when its last round is not clean and takes
+its wire procedures from `flow/wires.tcl`: run again on the routed databases of the development builds, it wrote
+the same DEF for both blocks (`runs/eco_stage.rst`). The lane-column trial of commit 9ff4f20 was taken back by the
+next commit.
+
+### Antenna rule
+
+The antenna effect builds up layer by layer as the metal is made, so a driver's or a diode's diffusion protects a
+gate only from the metal layer that joins it to the gate. Counted so, the GDS of release 2.0's layout, built from a
+clean checkout of commit de9d98a, breaks the antenna rule at two inputs of bank 2 of `ogee_dfa` (`A_ADDR[1]` and `A_ADDR[0]`, 234 and 231 on Metal4
+against 200); the `ogee_dfa6` layout was not measured. The `signoff` run's `antenna` check runs the router's check,
+which reads the SRAM abstracts without the metal inside the macros and counts a diffusion wherever it joins a net,
+and passed both layouts. Since commit e6f9e2a the route and ECO stages put a diode beside every SRAM input and every
+cell that an SRAM output drives (`flow/diodes.tcl`, specification section Antenna rule), and `make antenna-strict`,
+an own check of `make signoff`, runs the kit's antenna deck with that reading on the final GDS, macros included
+(fault `antenna_plate_unprotected`). With the diodes, `ogee_dfa6`'s ECO stage ended one picosecond short of the
+SRAM-input hold aim, so commit 7758776 pads SRAM inputs within 0.02 ns of the aim and gives the stage four rounds.
+
+The development builds at commit 7758776 (`make signoff` with `--record`, THREADS=6; record
+`runs/antenna_diodes.rst`):
+
+| Figure | `ogee_dfa` | `ogee_dfa6` | release 2.0 (`ogee_dfa` / `ogee_dfa6`) |
+|---|---|---|---|
+| `make antenna-strict`: gates at or above 200 / above 220 | 2 / 0 (200.9 on Metal2, one flip-flop input outside the SRAMs) | 2 / 2 (237.0 on Metal4, lane 4 class map `A_ADDR[0]`), FAIL | 2 over 220 / not measured |
+| diodes at the SRAM edges | 1,489 | 1,805 | none / none |
+| `signoff` run | all checks pass but `rebuilt`; views committed after it | the same | SIGNOFF PASS / SIGNOFF PASS |
+| own checks | all pass but `make utilization` | all pass but `make utilization` and `make antenna-strict` | all pass but `make utilization` (commit 2acac30) |
+| peak power | 53.78 mW | 67.08 mW | 53.75 / 67.04 mW |
+| setup at slow / hold at fast | +0.150 / +0.065 ns | +0.063 / +0.061 ns | +0.147 / +0.055 ns and +0.120 / +0.051 ns |
+| hold at SRAM inputs, fast | +0.072 ns | +0.061 ns | +0.060 / +0.051 ns |
+| detailed route before the ECO stage, slow | -0.004 ns, met | -0.628 ns | +0.008 / -0.278 ns |
+| ECO rounds | 2 | 3 | 3 / 3 |
+| utilization with spares | 51.41% | 51.61% | 51.17% / 51.35% |
+
+`ogee_dfa6` still breaks the rule at one input, `A_ADDR[0]` of lane 4's class map (net `net27569`): its route
+runs 188 um on Metal4 from the pin, and its diode, legalized 12 um east of the pin among the other pins' diodes,
+joins that wire only through Metal5. This is a listed miss, and `make signoff` fails on it. A repair would check
+after each detailed route that every SRAM pin's diode joins the pin below Metal5, and place a diode under the pin's
+own lower-layer wire where it does not; it was not built in this change. No release has been built with the diodes, and release
+2.0's layout has not been checked again.
 
 Release 1.3 (`ogee_dfa` at commit 815fd06, `ogee_dfa6` at commit 1b22d8c, `runs/release_1_3.rst`, with its figures)
 stays buildable from its own commits; releases 1.0 to 1.2 are recorded in `runs/release_1_0.rst` to
@@ -101,10 +140,13 @@ Open items and known weaknesses, for both blocks unless named:
 - The review of the late clock and ECO changes (`doc/design_review.rst`, rows 46 to 53) leaves four cases open,
   though the release runs meet every limit: a gate whose enable comes from a port could miss setup with a long
   delay chain behind it (46); an ECO clock slew buffer ahead of one register sets `ogee_dfa6`'s skew at 0.550 ns,
-  0.405 ns without it (49); the SRAM clock balance and the SRAM input pads share an ECO round, so both blocks reach
-  the hold aim only in the third and last round (50); and antenna repair on the fixed trunk would stop the stage
-  (53). Since release 2.0 the ECO stage stops when its last round is not clean (51, fixed; same DEF on both
+  0.405 ns without it (49); the SRAM clock balance and the SRAM input pads share an ECO round, so the round that
+  balances ends short of the hold aim and a later round closes it (50); and antenna repair on the fixed trunk would
+  stop the stage (53). Since release 2.0 the ECO stage stops when its last round is not clean (51, fixed; same DEF on both
   development builds, `runs/eco_stage.rst`).
+- The `signoff` run's `antenna` check cannot judge the kit's antenna rule at the SRAM pins (`antenna_macro_pins`, a
+  'tool:' row in `signoff/pending`); `make antenna-strict` stands in. The block's LEF abstract carries no antenna
+  values, so the chip's router judges routes to the block's input pins without the block's gate areas.
 - The router's dropping of trunk segments is kept out of the layout by holding the trunk as fixed wiring, in the ECO
   stage and, since release 2.0, in `make patch`; its cause was not found.
 - The EM check reads the technology LEF's single cut value as current per cut, as the kit's SG13G2 Process
@@ -153,6 +195,7 @@ from the builds at commit 4e0b006, whose layout the release runs rebuilt. Releas
 | wire length | | 2.91 m (1.3: 3.06 m) | 3.67 m (1.3: 3.85 m) | signoff |
 | throughput, `+test=random` | >= 600 bytes per lane per 1000 cycles | 630 | 623 | signoff `bench` |
 | DRC, LVS, routing opens and rules | 0 | 0 markers, LVS clean, 0 opens, 0 shorts, 0 router markers, 0 antennas | the same | signoff |
+| antenna rule at the SRAM pins, a diffusion counted from the metal that joins it | ratio <= 200, up to 220 may stand | 2 inputs at 234 and 231 (clean build of commit de9d98a); in the development build at commit 7758776 none above 220, and one flip-flop input outside the SRAMs at 200.9 | not measured; in the development build at commit 7758776 one class-map input at 237.0, FAIL | `make antenna-strict` |
 | lanes in one placement region | every lane | 1 of 5 (lanes 0, 1, 2 and 4 in two regions) | 1 of 6 (lanes 0, 2 and 3 in two regions, 1 in three, 5 in four) | `make lane-spread` |
 | coverage, lines / branches | >= 90% | 99.5% / 97.9% | 99.5% / 97.9% | signoff |
 | mutants, all / control | >= 85% / 70% | 100% / 100% | 100% / 90% (two equivalent survivors) | signoff |
@@ -237,8 +280,9 @@ Every target below builds `ogee_dfa` into `build/ogee_dfa/`, or the derivative w
 | `make reports` | IR and EM reports at the peak workload in `build/ogee_dfa/reports/` |
 | `make handoff` | views and reports collected in `build/ogee_dfa/handoff/` |
 | `make pictures` | layout and clock tree pictures of the final database |
+| `make antenna-strict` | the kit's antenna deck, a diffusion counted from the metal that joins it, on the final GDS |
 | `make signoff` | the whole chain, the `signoff` run and every own check in the same call |
-| `make own-checks` | four-state reset simulation, scan shift through every chain, clock tree and trunk, electromigration, SRAM input cones, timing models against the block, spare cells, utilization, port-only constraints against the sign-off ones, pins and outline against release 1.3 |
+| `make own-checks` | four-state reset simulation, scan shift through every chain, clock tree and trunk, electromigration, SRAM input cones, timing models against the block, spare cells, utilization, port-only constraints against the sign-off ones, pins and outline against release 1.3, the antenna rule with the macros' insides |
 | `make spares` | every planned spare placed and kept, the used ones connected as assigned, the rest tied and unloaded, and every register within 160 um of a group |
 | `make gds-xor` | the final GDS against the base's, layer by layer, for a metal-only change (outside sign-off) |
 | `make pin-check`, `make pin-table` | the built abstract's pins and outline against release 1.3's; the pin tables written again from release 1.3's LEF |
