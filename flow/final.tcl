@@ -1,9 +1,9 @@
 source flow/block.tcl
 source flow/liberty.tcl
 # start
-# A full build finishes the ECO stage's database. A metal-only change on a released layout names
-# its patched database instead (FINAL_START, see mk/base.mk).
-set start $build_dir/10_eco.odb
+# A full build finishes the database of the diode join stage. A metal-only change on a released
+# layout names its patched database instead (FINAL_START, see mk/base.mk).
+set start $build_dir/10_join.odb
 if {[info exists ::env(FINAL_START)]} {
     set start $::env(FINAL_START)
 }

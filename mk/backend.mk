@@ -1,13 +1,14 @@
 # the project's own checks, as make targets that run after the sign-off command
 OWN_CHECKS ?=
 
-.PHONY: stitch cts grt route eco final gds views signoff
+.PHONY: stitch cts grt route eco join final gds views signoff
 
 stitch: $(BUILD)/6_stitch.odb
 cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
 eco: $(BUILD)/10_eco.odb
+join: $(BUILD)/10_join.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -19,6 +20,8 @@ $(BUILD)/route.sum: FORCE
 	$(call digest,flow/block.tcl flow/route.tcl flow/diodes.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
 $(BUILD)/eco.sum: FORCE
 	$(call digest,flow/block.tcl flow/eco.tcl flow/wires.tcl flow/diodes.tcl flow/repair.tcl flow/liberty.tcl flow/rc.tcl constraints/func.sdc)
+$(BUILD)/join.sum: FORCE
+	$(call digest,flow/block.tcl flow/join.tcl flow/joins.tcl flow/wires.tcl flow/liberty.tcl flow/rc.tcl)
 $(BUILD)/final.sum: FORCE
 	$(call digest,flow/block.tcl flow/final.tcl flow/layout.py flow/liberty.tcl)
 
@@ -35,8 +38,12 @@ $(BUILD)/8_grt.odb $(BUILD)/9_route.odb &: $(BUILD)/7_cts.odb $(BUILD)/route.sum
 $(BUILD)/10_eco.odb: $(BUILD)/9_route.odb $(BUILD)/eco.sum
 	$(OPENROAD) -log $(BUILD)/10_eco.log flow/eco.tcl
 
+# SRAM diodes joined below the top layer
+$(BUILD)/10_join.odb: $(BUILD)/10_eco.odb $(BUILD)/join.sum
+	$(OPENROAD) -log $(BUILD)/10_join.log flow/join.tcl
+
 # final database, netlist and GDS
-$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/10_eco.odb $(BUILD)/final.sum
+$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds &: $(BUILD)/10_join.odb $(BUILD)/final.sum
 	$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl
 
 # sign-off

@@ -91,3 +91,9 @@ lane-spread:
 	LANE_SPREAD_ODB=$(LANE_SPREAD_ODB) LANE_SPREAD_OUT=$(CHECKS_DIR)/lane_spread.txt \
 		openroad -exit -no_init -threads $(THREADS) scripts/lane_spread.tcl
 	cat $(CHECKS_DIR)/lane_spread.txt
+
+# SRAM inputs whose diode joins the pin only on the top routing layer, a report
+DIODE_JOINS_ODB ?= $(BUILD)/final.odb
+.PHONY: diode-joins
+diode-joins:
+	DIODE_JOINS_ODB=$(DIODE_JOINS_ODB) openroad -exit -no_init -threads 1 scripts/diode_joins.tcl
