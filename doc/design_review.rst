@@ -501,9 +501,10 @@ the kit's antenna rule after the release.
        only from the metal that joins it to the gate, release 2.0's GDS of ``ogee_dfa`` breaks the kit's rule at
        bank 2 ``A_ADDR[1]`` and ``A_ADDR[0]`` (234 and 231 on Metal4, against 200).
      - high
-     - Open on ``ogee_dfa6``. A diode beside every SRAM input and every cell that an SRAM output drives
-       (``flow/diodes.tcl``, specification section Antenna rule) leaves no gate above 220 in ``ogee_dfa``; with the
-       diodes removed from its routed database, 118 gates inside the SRAMs reach 200 or more. In ``ogee_dfa6`` one
-       class-map input stays at 237.0 on Metal4, since its diode joins the pin's Metal4 wire only through Metal5.
+     - Fixed after release 2.0 in the development builds. A diode beside every SRAM input and every cell that an
+       SRAM output drives (``flow/diodes.tcl``, specification section Antenna rule); with these diodes removed from
+       ``ogee_dfa``'s routed database, 118 gates inside the SRAMs reach 200 or more. Where a diode joins the pin's
+       wire only through Metal5 (``ogee_dfa6``, a class-map input at 237.0 on Metal4), the join stage adds a second
+       diode under the pin's lower-layer wire. No gate of either block is above 220.
      - ``make antenna-strict``, an own check of ``make signoff``, with the fault ``antenna_plate_unprotected``;
        pending row ``antenna_macro_pins``

@@ -651,8 +651,14 @@ pin, on the first or second row outside the macro's pin edge, and every cell inp
 beside the cell (``flow/diodes.tcl``). The route stage places them before the first global route and again after its
 repair at global route, and the ECO stage after each round's repair, for the nets that the repair made at an SRAM
 edge. A net with a diode within 30 um of the pin or cell gets no second one. The router's own antenna repair adds
-diodes to other nets as before. The flow does not check which layer joins a diode to its pin: a diode legalized
-away from a crowded pin edge can join the pin's wire only on Metal5 and then protects nothing below it.
+diodes to other nets as before.
+
+A diode legalized away from a crowded pin edge can join the pin's wire only on Metal5, and it then protects nothing
+below it. After the ECO stage a join stage (``flow/join.tcl``) reads each SRAM input's wire and finds the inputs whose
+net joins no diode and no driver to the pin on Metal4 or below. Each gets a second diode under the pin's lower-layer
+wire, at its point nearest the pin and at least 8 um outside the macro, and its net is routed again. An input whose
+lower-layer wire stays within 8 um of the macro is left as it is, since that wire is short. ``make diode-joins``
+lists the inputs left apart on the final database.
 
 ``make antenna-strict``, an own check of ``make signoff``, runs the kit's antenna deck on the final GDS, with the
 gates and metal inside the macros, rewritten so that a diffusion counts only from the metal that joins it. A

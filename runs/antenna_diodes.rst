@@ -80,8 +80,8 @@ legalizes the new cells, at a mean displacement of 0.1 um and at most 16.2 um on
      - 1,489
      - 1,805
 
-Results
--------
+Builds at commit 7758776
+------------------------
 
 Development builds at THREADS=6, from synthesis, at commit 7758776 (``make signoff`` with ``--record``; the route
 stage and everything before it are those of commit e6f9e2a). Release 2.0's figures stand beside them.
@@ -173,8 +173,8 @@ stage and everything before it are those of commit e6f9e2a). Release 2.0's figur
 
 The ``signoff`` run of both blocks passed every check but ``rebuilt`` (30 passed each, ``faults`` 12 of 12 with
 ``antenna_plate_unprotected``): the Liberty and SDC views moved with the layout, and the LEF abstracts stayed equal.
-The views were committed after the runs. Every own check passed but ``make utilization`` on ``ogee_dfa``, and but ``make utilization`` and ``make
-antenna-strict`` on ``ogee_dfa6``.
+The views were committed after the runs. Every own check passed but ``make utilization`` on ``ogee_dfa``, and
+all but ``make utilization`` and ``make antenna-strict`` on ``ogee_dfa6``.
 
 ``ogee_dfa6`` breaks the rule at one input: two gates at 237.0 on Metal4, inside lane 4's class map 31 um above its
 pin edge. Of the pins within 2.5 um of them, only ``A_ADDR[0]`` (net ``net27569``) has a route on Metal5: it leaves
@@ -192,9 +192,7 @@ Metal4 wire counts in full. The check's output:
 
 The router's check passed the net. The Metal4 wire alone gives a ratio of about 187 (188 um at the minimum width of
 0.2 um over the pin's 0.2 um2 of gate); the kit's cumulative reading adds the lower layers and the macro's own
-wiring. A repair would check after each detailed route that every SRAM pin's diode joins
-the pin below Metal5, and place a diode under the pin's own lower-layer wire where it does not. It was not built;
-the miss stands with its figure.
+wiring. The join stage of commit 393d4b9 repairs it (below).
 
 In ``ogee_dfa`` two gates reach 200.9 (199.9 from Metal2, 1.0 from Metal1): one input of
 ``gen_lane[3].u_lane.gen_stream[2].u_buffer.word_0[32]``, a flip-flop in lane 3's stream buffer, whose Metal2 wire
@@ -204,6 +202,90 @@ The build at commit e6f9e2a, with the same route, had no gate at or above 200.
 A first build of both blocks at commit e6f9e2a, with the ECO stage of release 2.0, gave ``ogee_dfa`` the same route
 and an ECO stage of two rounds (53.78 mW, setup +0.128 ns, hold +0.061 ns, ``make antenna-strict`` 0 gates at or
 above 200), and stopped ``ogee_dfa6``'s ECO stage unclean (below).
+
+Join stage
+----------
+
+``flow/joins.tcl`` reads each SRAM input's wire from the database and joins its nodes on Metal1 to Metal4, without
+Metal5 and its vias. An input is apart where no diode and no driver of its net touches the pin's component. The
+join stage (``flow/join.tcl``, after the ECO stage) puts a second diode under the pin's lower-layer wire of each such
+input, at its point nearest the pin and at least 8 um outside the macro, legalizes the new diodes alone, routes
+those nets again with the trunk held, and repairs antennas as the other stages do. An input whose lower-layer wire
+stays within 8 um of the macro is left apart, since that wire is short. ``make diode-joins`` lists the inputs left
+apart on the final database.
+
+At commit 7758776 the check found 12 inputs apart in ``ogee_dfa6``, ``A_ADDR[0]`` of lane 4's class map among them,
+and 6 in ``ogee_dfa``; the kit's deck marked only the first above 200. A trial script with the same steps, run on
+``ogee_dfa6``'s ECO database before the stage was written, added 9 diodes and left 3 inputs apart, and the deck then
+found no gate at or above 200.
+
+.. list-table:: Join stage at commit 393d4b9
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - ``ogee_dfa``
+     - ``ogee_dfa6``
+   * - inputs apart after the ECO stage
+     - 6
+     - 12
+   * - diodes added
+     - 2
+     - 9
+   * - inputs left apart, lower-layer wire within 8 um of the macro
+     - 4
+     - 3
+   * - router markers, antenna violations after the route
+     - 0, 0
+     - 0, 0
+   * - stage time at 6 threads
+     - 312 s
+     - 377 s
+
+Results
+-------
+
+Development builds at THREADS=6 at commit 393d4b9 (``make signoff`` with ``--record``; every stage before the join
+stage is that of commit 7758776, above). Hold at the SRAM inputs is read on the ``signoff`` run's parasitics at the
+fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - ``ogee_dfa``
+     - ``ogee_dfa6``
+   * - ``make antenna-strict``: gates at or above 200 / above 220 / other markers
+     - 2 / 0 / 0 (200.9, as at commit 7758776)
+     - 0 / 0 / 0
+   * - ``signoff`` run
+     - all checks but ``rebuilt`` pass (30), ``faults`` 12 of 12
+     - the same
+   * - ``rebuilt``
+     - 14 of 17: three slow-corner port constraint views moved
+     - 16 of 17: one entry of the typical Liberty model moved
+   * - own checks
+     - all pass but ``make utilization`` (51.41%)
+     - all pass but ``make utilization`` (51.61%)
+   * - peak power
+     - 53.78 mW
+     - 67.07 mW
+   * - setup at slow / hold at fast
+     - +0.150 / +0.065 ns
+     - +0.063 / +0.061 ns
+   * - hold at SRAM inputs, fast
+     - +0.072 ns
+     - +0.061 ns
+   * - utilization with spares
+     - 51.41%
+     - 51.61%
+   * - placed cells
+     - 51,733
+     - 62,061
+   * - wire length
+     - 2.916 m
+     - 3.677 m
 
 Probe
 -----
@@ -218,8 +300,8 @@ ECO rounds
 
 With the diodes, ``ogee_dfa6``'s ECO stage ended its third and last round with an SRAM input at 0.049 ns of hold at
 fast, bank 4 ``A_ADDR[2]``, one picosecond under the aim, and stopped unclean as designed (design review row 51).
-The third round's SRAM clock balance had taken hold from bank 4's inputs that only a further round's pads give
-back (design review row 50). With four rounds and no other change, ``ogee_dfa`` wrote the same DEF, while
+The input had at least 0.060 ns after the round's repair, so it got no delay cell, and the round's routes took 11
+ps from it. With four rounds and no other change, ``ogee_dfa`` wrote the same DEF, while
 ``ogee_dfa6``'s fourth round stopped in ``repair_design`` with RSZ-0074 (a net whose global route reached one of its
 pins) and left the third round's database as ``10_eco.odb``, which make would have taken for a result.
 
@@ -232,5 +314,8 @@ Not covered
 -----------
 
 - Release 2.0's layout was not checked again here; its two inputs above are as measured on the clean build.
+- Four inputs of ``ogee_dfa`` and three of ``ogee_dfa6`` stay apart after the join stage, with lower-layer wire
+  that stays within 8 um of the macro; the kit's deck finds no gate at or above 200 on them.
+- The loads of SRAM outputs are not read by the join stage; the kit's deck finds no marker on them.
 - The abstract of each block carries no antenna values, so a chip-level route to its input pins is judged by the
   chip's flow without the block's gate areas.

@@ -474,3 +474,14 @@ area with macros, and utilization is over the core.
      - 0 KLayout markers, LVS clean, 0 router markers
      - 976,840 / 1,166,879 cells, 51.41% / 51.61%
      - Antenna diodes
+   * - ``make signoff`` with the join stage, both blocks, development checkout
+     - 393d4b9
+     - sign-off; ``signoff`` run fails ``rebuilt`` alone (30 passed, ``faults`` 12 of 12), views then committed;
+       own checks fail on ``make utilization`` alone; ``make antenna-strict`` passes both
+     - +0.150 / +0.063
+     - 0
+     - +0.065 / +0.061 fast
+     - none
+     - 0 KLayout markers, LVS clean, 0 router markers
+     - 976,851 / 1,166,928 cells, 51.41% / 51.61%
+     - Antenna diodes

@@ -27,7 +27,7 @@ the kit that the `signoff` command cannot judge (a 'tool:' row), with an own che
 | `peak_power_ogee_dfa6` | peak power 10% below release 1.3 (54.4 / 66.8 mW) | 53.75 mW, met | 67.04 mW |
 | `lane_regions` | every lane in one placement region | 1 of 5 lanes | 1 of 6 lanes |
 | `pre_eco_route_slack` | detailed route before the ECO stage within 0.1 ns of met, slow | +0.008 ns, met | -0.278 ns |
-| `antenna_macro_pins` | kit's antenna rule, a diffusion counted from the metal that joins it (`make antenna-strict`) | 2 SRAM inputs over (234 and 231 against 200) | not measured |
+| `antenna_macro_pins` | kit's antenna rule, a diffusion counted from the metal that joins it (`make antenna-strict`) | 2 SRAM inputs over (234 and 231 against 200); development build at commit 393d4b9 passes | not measured; development build at commit 393d4b9 passes |
 
 Release 2.0, at commit 82326a3 and recorded in `runs/release_2_0.rst`, is the layout that the hand-off carries,
 with the antenna faults described under Antenna rule below. From a clean clone of that commit with an empty `build/`, one uninterrupted
@@ -53,37 +53,39 @@ next commit.
 
 The antenna effect builds up layer by layer as the metal is made, so a driver's or a diode's diffusion protects a
 gate only from the metal layer that joins it to the gate. Counted so, the GDS of release 2.0's layout, built from a
-clean checkout of commit de9d98a, breaks the antenna rule at two inputs of bank 2 of `ogee_dfa` (`A_ADDR[1]` and `A_ADDR[0]`, 234 and 231 on Metal4
-against 200); the `ogee_dfa6` layout was not measured. The `signoff` run's `antenna` check runs the router's check,
-which reads the SRAM abstracts without the metal inside the macros and counts a diffusion wherever it joins a net,
-and passed both layouts. Since commit e6f9e2a the route and ECO stages put a diode beside every SRAM input and every
-cell that an SRAM output drives (`flow/diodes.tcl`, specification section Antenna rule), and `make antenna-strict`,
-an own check of `make signoff`, runs the kit's antenna deck with that reading on the final GDS, macros included
-(fault `antenna_plate_unprotected`). With the diodes, `ogee_dfa6`'s ECO stage ended one picosecond short of the
-SRAM-input hold aim, so commit 7758776 pads SRAM inputs within 0.02 ns of the aim and gives the stage four rounds.
+clean checkout of commit de9d98a, breaks the antenna rule at two inputs of bank 2 of `ogee_dfa` (`A_ADDR[1]` and
+`A_ADDR[0]`, 234 and 231 on Metal4 against 200); the `ogee_dfa6` layout was not measured. The `signoff` run's
+`antenna` check runs the router's check, which reads the SRAM abstracts without the metal inside the macros and
+counts a diffusion wherever it joins a net, and passed both layouts.
 
-The development builds at commit 7758776 (`make signoff` with `--record`, THREADS=6; record
-`runs/antenna_diodes.rst`):
+Three changes answer it (specification section Antenna rule, record `runs/antenna_diodes.rst`):
+
+- Commit e6f9e2a: the route and ECO stages put a diode beside every SRAM input and every cell that an SRAM output
+  drives (`flow/diodes.tcl`), and `make antenna-strict`, an own check of `make signoff`, runs the kit's antenna
+  deck with that reading on the final GDS, macros included (fault `antenna_plate_unprotected`).
+- Commit 7758776: with the diodes, `ogee_dfa6`'s ECO stage ended one picosecond short of the SRAM-input hold aim,
+  so SRAM inputs within 0.02 ns of the aim get a delay cell and the stage has four rounds.
+- Commit 393d4b9: a diode legalized away from a crowded pin edge can join the pin's wire only on Metal5. At commit
+  7758776 `ogee_dfa6` broke the rule at lane 4's class map `A_ADDR[0]` (237.0 on Metal4) that way. A join stage
+  after the ECO stage (`flow/join.tcl`) gives each SRAM input whose net joins no diode and no driver to the pin
+  below Metal5 a second diode under the pin's lower-layer wire, and routes the net again.
+
+The development builds at commit 393d4b9 (`make signoff` with `--record`, THREADS=6):
 
 | Figure | `ogee_dfa` | `ogee_dfa6` | release 2.0 (`ogee_dfa` / `ogee_dfa6`) |
 |---|---|---|---|
-| `make antenna-strict`: gates at or above 200 / above 220 | 2 / 0 (200.9 on Metal2, one flip-flop input outside the SRAMs) | 2 / 2 (237.0 on Metal4, lane 4 class map `A_ADDR[0]`), FAIL | 2 over 220 / not measured |
-| diodes at the SRAM edges | 1,489 | 1,805 | none / none |
+| `make antenna-strict`: gates at or above 200 / above 220 | 2 / 0 (200.9 on Metal2, one flip-flop input outside the SRAMs) | 0 / 0 | 2 above 220 / not measured |
+| diodes at the SRAM edges, of them from the join stage | 1,491, 2 | 1,814, 9 | none / none |
 | `signoff` run | all checks pass but `rebuilt`; views committed after it | the same | SIGNOFF PASS / SIGNOFF PASS |
-| own checks | all pass but `make utilization` | all pass but `make utilization` and `make antenna-strict` | all pass but `make utilization` (commit 2acac30) |
-| peak power | 53.78 mW | 67.08 mW | 53.75 / 67.04 mW |
+| own checks | all pass but `make utilization` | all pass but `make utilization` | all pass but `make utilization` (commit 2acac30) |
+| peak power | 53.78 mW | 67.07 mW | 53.75 / 67.04 mW |
 | setup at slow / hold at fast | +0.150 / +0.065 ns | +0.063 / +0.061 ns | +0.147 / +0.055 ns and +0.120 / +0.051 ns |
-| hold at SRAM inputs, fast | +0.072 ns | +0.061 ns | +0.060 / +0.051 ns |
+| hold at SRAM inputs, fast, on the sign-off parasitics | +0.072 ns | +0.061 ns | +0.060 / +0.051 ns (ECO stage) |
 | detailed route before the ECO stage, slow | -0.004 ns, met | -0.628 ns | +0.008 / -0.278 ns |
 | ECO rounds | 2 | 3 | 3 / 3 |
 | utilization with spares | 51.41% | 51.61% | 51.17% / 51.35% |
 
-`ogee_dfa6` still breaks the rule at one input, `A_ADDR[0]` of lane 4's class map (net `net27569`): its route
-runs 188 um on Metal4 from the pin, and its diode, legalized 12 um east of the pin among the other pins' diodes,
-joins that wire only through Metal5. This is a listed miss, and `make signoff` fails on it. A repair would check
-after each detailed route that every SRAM pin's diode joins the pin below Metal5, and place a diode under the pin's
-own lower-layer wire where it does not; it was not built in this change. No release has been built with the diodes, and release
-2.0's layout has not been checked again.
+No release has been built with the diodes, and release 2.0's layout has not been checked again.
 
 Release 1.3 (`ogee_dfa` at commit 815fd06, `ogee_dfa6` at commit 1b22d8c, `runs/release_1_3.rst`, with its figures)
 stays buildable from its own commits; releases 1.0 to 1.2 are recorded in `runs/release_1_0.rst` to
@@ -195,7 +197,7 @@ from the builds at commit 4e0b006, whose layout the release runs rebuilt. Releas
 | wire length | | 2.91 m (1.3: 3.06 m) | 3.67 m (1.3: 3.85 m) | signoff |
 | throughput, `+test=random` | >= 600 bytes per lane per 1000 cycles | 630 | 623 | signoff `bench` |
 | DRC, LVS, routing opens and rules | 0 | 0 markers, LVS clean, 0 opens, 0 shorts, 0 router markers, 0 antennas | the same | signoff |
-| antenna rule at the SRAM pins, a diffusion counted from the metal that joins it | ratio <= 200, up to 220 may stand | 2 inputs at 234 and 231 (clean build of commit de9d98a); in the development build at commit 7758776 none above 220, and one flip-flop input outside the SRAMs at 200.9 | not measured; in the development build at commit 7758776 one class-map input at 237.0, FAIL | `make antenna-strict` |
+| antenna rule at the SRAM pins, a diffusion counted from the metal that joins it | ratio <= 200, up to 220 may stand | 2 inputs at 234 and 231 (clean build of commit de9d98a); in the development build at commit 393d4b9 none above 220, and one flip-flop input outside the SRAMs at 200.9 | not measured; none at or above 200 in the development build at commit 393d4b9 | `make antenna-strict` |
 | lanes in one placement region | every lane | 1 of 5 (lanes 0, 1, 2 and 4 in two regions) | 1 of 6 (lanes 0, 2 and 3 in two regions, 1 in three, 5 in four) | `make lane-spread` |
 | coverage, lines / branches | >= 90% | 99.5% / 97.9% | 99.5% / 97.9% | signoff |
 | mutants, all / control | >= 85% / 70% | 100% / 100% | 100% / 90% (two equivalent survivors) | signoff |
@@ -273,14 +275,16 @@ Every target below builds `ogee_dfa` into `build/ogee_dfa/`, or the derivative w
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement, in `build/ogee_dfa/` |
 | `make route` | scan stitching, clock tree, global and detailed routing |
 | `make eco` | repair rounds on the routed database with extracted parasitics (as `make route`) |
+| `make join` | a second diode for each SRAM input whose diode joins the pin only on Metal5, and those nets routed again |
 | `make base BASE_COMMIT=C` | a released layout, built from its commit by its own make and held to its DEF digest, in `build/ogee_dfa/base/` (metal-only changes only) |
 | `make patch-assign`, `make patch`, `make metal-final` | spare assignment, patch and final views of a metal-only change on the base (release 1.3 used them on release 1.2) |
-| `make final`, `make gds` | the final database, netlist and GDS of the ECO stage's database, with the stream's via check |
+| `make final`, `make gds` | the final database, netlist and GDS of the join stage's database, with the stream's via check |
 | `make views` | hand-off views in `build/ogee_dfa/views/` |
 | `make reports` | IR and EM reports at the peak workload in `build/ogee_dfa/reports/` |
 | `make handoff` | views and reports collected in `build/ogee_dfa/handoff/` |
 | `make pictures` | layout and clock tree pictures of the final database |
 | `make antenna-strict` | the kit's antenna deck, a diffusion counted from the metal that joins it, on the final GDS |
+| `make diode-joins` | SRAM inputs whose net joins no diode or driver to the pin below Metal5, a report |
 | `make signoff` | the whole chain, the `signoff` run and every own check in the same call |
 | `make own-checks` | four-state reset simulation, scan shift through every chain, clock tree and trunk, electromigration, SRAM input cones, timing models against the block, spare cells, utilization, port-only constraints against the sign-off ones, pins and outline against release 1.3, the antenna rule with the macros' insides |
 | `make spares` | every planned spare placed and kept, the used ones connected as assigned, the rest tied and unloaded, and every register within 160 um of a group |
