@@ -317,5 +317,8 @@ Not covered
 - Four inputs of ``ogee_dfa`` and three of ``ogee_dfa6`` stay apart after the join stage, with lower-layer wire
   that stays within 8 um of the macro; the kit's deck finds no gate at or above 200 on them.
 - The loads of SRAM outputs are not read by the join stage; the kit's deck finds no marker on them.
+- The join stage repeats the ECO stage's lift of the clock rules and hold of the trunk wires, which the metal-only
+  patch also repeats; moving them into ``flow/wires.tcl`` would change the ECO stage's inputs and was left for a
+  later rebuild.
 - The abstract of each block carries no antenna values, so a chip-level route to its input pins is judged by the
   chip's flow without the block's gate areas.
